@@ -18,7 +18,7 @@ model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 lanes:
 	bash scripts/lanes_sim.sh
@@ -35,5 +35,5 @@ clean:
 
 # the whole sign-off: every stage to GDS and the views, the command, and
 # the project's own checks
-signoff: $(FLOW_BUILD)/6_final.gds views checks
+signoff: $(FLOW_BUILD)/6_final.gds views checks floorplan-check
 	signoff run signoff/interp.toml -j $(JOBS) --out build/signoff/interp

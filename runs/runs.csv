@@ -11,3 +11,5 @@ grt_01,global route,2,,,7049,251.424 x 157.140,,-636.2,-215022,9.8,0,,18242,grt_
 route_01,detailed route,2,,,7049,251.424 x 157.140,,-608.2,-198863,-0.4,0,0,18242,route_01.rst
 eco_01,eco,2,,,7049,251.424 x 157.140,,-608.2,-198887,5.0,,0,18242,eco_01.rst
 finish_01,views,2,,,7049,251.424 x 157.140,,-608.2,-198863,-0.4,,0,18242,finish_01.rst
+cts_02,cts,2,,,7061,243.648 x 152.280,,0.1,0,9.7,,,16539,cts_02.rst
+grt_02,global route,2,,,7061,243.648 x 152.280,,0.1,0,9.8,0,,16593,grt_02.rst
