@@ -8,8 +8,10 @@ create_clock -name hclk -period 10000 [get_ports hclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# every scan flop takes its scan input
+# every scan flop takes its scan input, and the tester holds both resets
+# inactive while shifting
 set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports {rst_n hrst_n}]
 
 # ports
 set_load 5 [all_outputs]
@@ -51,3 +53,11 @@ set_input_delay {*}$hclk_edge -max 3000 $hclk_inputs
 set_input_delay {*}$hclk_edge -min 0 $hclk_inputs
 set_output_delay {*}$hclk_edge -max 3000 $hclk_outputs
 set_output_delay {*}$hclk_edge -min 0 $hclk_outputs
+
+# functional crossings: while shifting, scan_en selects each flop's scan
+# input, so the D pins that sample the other clock's registers capture
+# nothing; in function these paths are asynchronous and bounded by
+# set_max_delay in the functional constraints. The scan links between the
+# two clocks, through the lockup latch, keep their checks
+set_false_path -hold -from [get_clocks hclk] -to [get_pins {u_settings.u_set_req_sync.meta*/D u_settings.u_stat_ack_sync.meta*/D u_settings.held_data*/D}]
+set_false_path -hold -from [get_clocks clk] -to [get_pins {u_ahb.u_set_ack_sync.meta*/D u_ahb.u_stat_req_sync.meta*/D u_ahb.copy_*/D}]

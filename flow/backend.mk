@@ -14,7 +14,7 @@ GDS_EMPTY := fakeram_.*|fakeregfile_.*
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef) \
   $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc
 
-.PHONY: cts grt route eco finish gds views clean-backend
+.PHONY: cts grt route eco finish gds views picture clean-backend
 
 STAMP_cts = flow/cts.tcl flow/settings.tcl constraints/func.sdc
 STAMP_grt = flow/grt.tcl flow/settings.tcl constraints/func.sdc
@@ -74,3 +74,9 @@ $(VIEWS_DIR)/%.sdc: constraints/%.sdc
 
 clean-backend:
 	rm -rf $(FLOW_BUILD)/4_* $(FLOW_BUILD)/5_* $(FLOW_BUILD)/6_* $(VIEWS_DIR)
+
+# picture of the routed block
+picture: $(FLOW_BUILD)/reports/6_final.png
+
+$(FLOW_BUILD)/reports/6_final.png: $(FLOW_BUILD)/6_final.odb flow/final_image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) -no_init -no_splash -gui -log $(FLOW_BUILD)/logs/6_final_image.log flow/final_image.tcl

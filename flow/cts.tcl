@@ -168,10 +168,10 @@ proc worst_slew {pins} {
 }
 
 # gate sizes: the smallest whose clock slew at its sinks stays under the
-# target at SS, which keeps typical slew near 45 ps and the gate delays
-# close to each other
+# target at SS on placement wires. At 70 ps, routed wires took typical slew
+# to 70 ps at 164 flops, over sign-off's 60, so the target is 50
 set gate_masters {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
-set sink_slew_target 70.0
+set sink_slew_target 50.0
 proc size_gate {gate} {
   global gate_masters sink_slew_target
   set sinks [sink_pins [[$gate findITerm GCLK] getNet]]

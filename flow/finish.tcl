@@ -14,7 +14,20 @@ read_db $build_dir/5_3_eco.odb
 # break M1 spacing to it
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement -verbose
+
+# global_connect skips dont_touch cells, which the stall tree's are
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+puts "finish: supplies joined on [llength $held] dont_touch cells"
 
 # the database and DEF go out before extraction, which drops the router's
 # patches

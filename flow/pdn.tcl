@@ -8,21 +8,25 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# cell rails, straps over cells and memories; each M6 strap lies under an M8
-# strap of its net and joins it by stacked vias, since M7 carries no strap
+# cell rails, straps over cells and memories. M6 and M8 both run east to
+# west, so M7 straps join them at their crossings; a via stack from M6
+# straight to M8 along a shared strap leaves an M7 bar wider than the
+# deck's 0.64 um limit across the M7 direction (M7.W.2)
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 0.344
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# cut pitches keep the V6 and V8 arrays at the deck's spacing
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.34 0.08}
+# cut pitches keep the V6, V7 and V8 arrays at the deck's spacing
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # memory supply pins are M4 bars under the M5 straps

@@ -56,3 +56,21 @@ reason = "lockup latch between the hclk flops at the head of the last chain and 
 mode = "func"
 sources.VDD = [["M9", 30.080, 25.000], ["M9", 73.280, 25.000], ["M9", 127.280, 25.000], ["M9", 170.480, 25.000], ["M9", 224.480, 25.000], ["M9", 30.080, 75.000], ["M9", 73.280, 75.000], ["M9", 127.280, 75.000], ["M9", 170.480, 75.000], ["M9", 224.480, 75.000], ["M9", 30.080, 125.000], ["M9", 73.280, 125.000], ["M9", 127.280, 125.000]]
 sources.VSS = [["M9", 46.280, 25.000], ["M9", 100.280, 25.000], ["M9", 154.280, 25.000], ["M9", 197.480, 25.000], ["M9", 46.280, 75.000], ["M9", 100.280, 75.000], ["M9", 154.280, 75.000], ["M9", 197.480, 75.000], ["M9", 46.280, 125.000], ["M9", 100.280, 125.000], ["M9", 143.480, 125.000]]
+
+# crossings between clk and hclk: a request and acknowledge handshake each
+# way, whose data registers change only between handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.set_req*", "u_ahb.stat_ack*", "u_settings.set_ack*", "u_settings.stat_req*"]
+reason = "level request and acknowledge of the setting and status handshakes, each held until the other side answers, through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.set_data*", "u_settings.stat_data*"]
+reason = "setting and status words, held from before the request rises until after the acknowledge, and loaded on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hrst_n"]
+modes = ["func"]
+reason = "each reset enters only its own domain's two-flop synchronizer"
