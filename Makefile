@@ -34,6 +34,7 @@ clean:
 	rm -rf build/*
 
 # the whole sign-off: every stage to GDS and the views, the command, and
-# the project's own checks
-signoff: $(FLOW_BUILD)/6_final.gds views checks floorplan-check
-	signoff run signoff/interp.toml -j $(JOBS) --out build/signoff/interp
+# the project's own checks; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
+signoff: $(FLOW_BUILD)/6_final.gds views picture checks floorplan-check
+	signoff run signoff/interp.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/interp

@@ -105,8 +105,9 @@ CONFIG; poll STATUS until bit 0 is low; reload every primitive; resume.
 Power
 -----
 
-The supply nets are ``VDD`` and ``VSS``, with straps on M8 and M9 only above
-M7. The chip's grid is expected to connect to the M9 straps at a pitch of
+The supply nets are ``VDD`` and ``VSS``. The block uses every layer up to
+M7, which also carries supply straps every 10.8 um, and holds only supply
+straps on M8 and M9. The chip's grid is expected to connect to the M9 straps at a pitch of
 50 um or finer in each direction for each rail, which is the pitch at which
 the unit's static drop was analysed. The unit's share of the drop is 3% of
 the supply on each rail.

@@ -297,7 +297,10 @@ Power and layers
 
 Signals and clocks use M1 to M7. M8 and M9 carry only power. The grid has
 M1 and M2 rails, M5 and M6 straps over the cells and the memories (whose
-supply pins are on M4), M7 vias, and M8 and M9 straps. The static drop is
+supply pins are on M4), M7 straps that join the M6 and M8 straps where they
+cross, and M8 and M9 straps. M6 and M8 both run east to west, so they are
+never joined by a via stack along their length, which would leave M7
+shapes wider than that layer allows across its direction. The static drop is
 analysed at the sustained workload's power, with 3.0 mW for each
 ``fakeram_256x128`` and 1.5 mW for the ``fakeregfile_128x64``, from feed
 points on the M9 straps at a 50 um pitch in each direction for each rail,

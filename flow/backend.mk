@@ -27,7 +27,7 @@ STAMP_views = flow/views.tcl flow/settings.tcl constraints/func.sdc
 cts: $(FLOW_BUILD)/4_cts.odb
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
-eco: $(FLOW_BUILD)/5_3_eco.odb
+eco: $(FLOW_BUILD)/5_4_eco.odb
 finish: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 views: $(VIEW_FILES)
@@ -43,9 +43,12 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(call stamp,route)
 	$(BACKEND_RUN) -log $(FLOW_BUILD)/logs/5_2_route.log flow/route.tcl
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(call stamp,eco)
-	$(BACKEND_RUN) -log $(FLOW_BUILD)/logs/5_3_eco.log flow/eco.tcl
+	ECO_ROUND=1 $(BACKEND_RUN) -log $(FLOW_BUILD)/logs/5_3_eco.log flow/eco.tcl
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(call stamp,finish)
+$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_eco.odb $(call stamp,eco)
+	ECO_ROUND=2 $(BACKEND_RUN) -log $(FLOW_BUILD)/logs/5_4_eco.log flow/eco.tcl
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_4_eco.odb $(call stamp,finish)
 	$(BACKEND_RUN) -log $(FLOW_BUILD)/logs/6_finish.log flow/finish.tcl
 
 $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb

@@ -8,7 +8,12 @@ foreach lib [concat $slow_libs $macro_libs] {
 foreach lib [concat $fast_libs $macro_libs] {
   read_liberty -corner ff $lib
 }
-read_db $build_dir/5_2_route.odb
+# two rounds: the second starts from the first's extracted result, since
+# rerouting the first round's nets moved hold at FF by up to 18 ps
+set round $::env(ECO_ROUND)
+set start [dict get {1 5_2_route 2 5_3_eco} $round]
+set result [dict get {1 5_3_eco 2 5_4_eco} $round]
+read_db $build_dir/$start.odb
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -42,16 +47,17 @@ proc scene_summary {label} {
 
 # parasitics extracted by the route stage, one rule set for both corners;
 # extracting here would drop the router's patches before the reroute
-read_spef -corner ss $build_dir/5_2_route.spef
-read_spef -corner ff $build_dir/5_2_route.spef
+read_spef -corner ss $build_dir/$start.spef
+read_spef -corner ff $build_dir/$start.spef
 
 if {![scene_summary "eco before"]} {
   puts "eco: nothing to repair"
-  write_db $build_dir/5_3_eco.odb
+  write_db $build_dir/$result.odb
+  file copy -force $build_dir/$start.spef $build_dir/$result.spef
   exit
 }
-report_checks -path_delay max -scenes ss -group_path_count 5 > $report_dir/eco_setup_before.rpt
-report_checks -path_delay min -scenes ff -group_path_count 5 > $report_dir/eco_hold_before.rpt
+report_checks -path_delay max -scenes ss -group_path_count 5 > $report_dir/${result}_setup_before.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 > $report_dir/${result}_hold_before.rpt
 
 # cells as they stand, to find what the repair touches
 set before {}
@@ -63,6 +69,43 @@ global_route -start_incremental
 # the stall tree's nets are dont_touch from placement, and setup repair
 # stops on them with ODB-0373; its cells keep their planned sizes
 unset_dont_touch [get_nets -quiet stall_*]
+
+# useful skew: a clock gate whose registers end failing setup paths, while
+# the paths that its registers start have 40 ps to spare, gets a buffer at
+# its clock input. The gated branches are not balanced against each other,
+# and these endpoints see their capture clock up to 60 ps early
+set ends {}
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  lappend ends [get_full_name [$path pin]]
+}
+set skewed {}
+foreach end_name $ends {
+  set flop [get_cells -of_objects [get_pins $end_name]]
+  set clock_net [get_nets -of_objects [get_pins -of_objects $flop -filter "direction == input && is_clock"]]
+  set gate [get_cells -of_objects [get_pins -of_objects $clock_net -filter "direction == output"]]
+  set gate_name [get_full_name $gate]
+  if {![string match ICG* [get_property $gate ref_name]] || [dict exists $skewed $gate_name]} {
+    continue
+  }
+  set spare 1e9
+  foreach sink [get_pins -of_objects $clock_net -filter "direction == input"] {
+    foreach output [get_pins -of_objects [get_cells -of_objects $sink] -filter "direction == output"] {
+      set spare [expr {min($spare, [get_property $output slack_max])}]
+    }
+  }
+  dict set skewed $gate_name $spare
+}
+set delayed 0
+dict for {gate_name spare} $skewed {
+  if {$spare < 40.0} {
+    continue
+  }
+  set clock_input "$gate_name/CLK"
+  insert_buffer -net [get_full_name [get_nets -of_objects [get_pins $clock_input]]] -load_pins [list $clock_input] \
+    -buffer_cell BUFx2_ASAP7_75t_L -buffer_name eco_skew -net_name eco_skew_net
+  incr delayed
+}
+puts "eco: $delayed of [dict size $skewed] clock gates of failing endpoints delayed"
 
 # wide nets on failing setup paths are split by location, which the
 # repair's rebuffering fails to do on them (RSZ-0075). The loads are cut into
@@ -124,7 +167,7 @@ puts "eco: [dict size $wide_nets] wide nets split by [format %d $split_buffers] 
 repair_design -slew_margin 15 -cap_margin 15 -verbose
 
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 
 # endpoints that the repair left behind get a delay cell at their own pin
 set inserted 0
@@ -178,22 +221,22 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${result}_congestion.rpt
 
 detailed_route \
-  -output_drc $report_dir/eco_drc.rpt \
+  -output_drc $report_dir/${result}_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
 global_connect
-check_antennas -report_file $report_dir/eco_antennas.rpt
+check_antennas -report_file $report_dir/${result}_antennas.rpt
 
-write_db $build_dir/5_3_eco.odb
+write_db $build_dir/$result.odb
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_3_eco.spef
-read_spef -corner ss $build_dir/5_3_eco.spef
-read_spef -corner ff $build_dir/5_3_eco.spef
+write_spef $build_dir/$result.spef
+read_spef -corner ss $build_dir/$result.spef
+read_spef -corner ff $build_dir/$result.spef
 scene_summary "eco"
-report_checks -path_delay max -scenes ss -group_path_count 5 > $report_dir/eco_setup.rpt
-report_checks -path_delay min -scenes ff -group_path_count 5 > $report_dir/eco_hold.rpt
+report_checks -path_delay max -scenes ss -group_path_count 5 > $report_dir/${result}_setup.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 > $report_dir/${result}_hold.rpt

@@ -8,7 +8,7 @@ foreach lib [concat $slow_libs $macro_libs] {
 foreach lib [concat $fast_libs $macro_libs] {
   read_liberty -corner ff $lib
 }
-read_db $build_dir/5_3_eco.odb
+read_db $build_dir/5_4_eco.odb
 
 # fill: plain fillers only, since decaps added over finished wiring can
 # break M1 spacing to it
