@@ -18,5 +18,5 @@ gui::set_display_controls "Misc/Scale bar" visible true
 
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-save_image -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] -width 1200 $report_dir/6_final.png
+save_image -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] -width 800 $report_dir/6_final.png
 exit

@@ -9,34 +9,42 @@ and the Y slot p2 = j x dP2 + p1 in binary32. It is hardened flat on ASAP7 at
 1.125 GHz (889 ps) as the block `interp`, with `LANES` = 2, in an L-shaped
 outline with the sequencer in its northeast notch.
 
-![Placed design, run place_04](runs/place_04.png)
+![Routed block, run route_03](runs/route_03.png)
 
-**Not signed off.** The RTL, its testbench and the flow through placement
-are done; the clock tree, routing and the full sign-off run are in progress
-(see "Closed and open").
+**Not signed off.** The RTL is frozen (run freeze_01) and the block has been
+through place, clock tree, routing, ECO, fill and GDS, and through the whole
+`signoff run` in both modes at SS, TT and FF. The last run gave SIGNOFF FAIL
+with 27 checks passed and one failed, slack: setup misses by 1.0 ps at one
+endpoint at SS, and hold at FF misses by up to 12.8 ps at eleven cache
+write-data pins. Both stand in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from commit 96188b2 unless a row says otherwise. Timing is at
-the SS corner (0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty, with
-placement parasitics and ideal clocks, so it is not a sign-off figure.
-Figures that involve memory paths rest on the typical-only SRAM views with
-a 10% derate and are estimates.
+Figures are from `make signoff SIGNOFF_FLAGS=--record` at commit 44e2434
+with the ECO round of that commit, run route_03, unless a row says
+otherwise. Timing is sign-off's, on parasitics extracted from the routed
+layout, with 5% OCV. Figures that involve the memories (their paths, power
+and IR drop) rest on the typical-only SRAM views with a 10% derate and are
+estimates.
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| compute clock | 889 ps | WNS -33.0 ps, TNS -132 ps after placement (within the 5% of the period allowed before the tree) | place_04 |
-| stall to every clock-gate enable | met in the cycle it arrives | +124.6 ps after placement | place_04 |
-| latency, issue to Y write | at most 17 cycles | 14 | bench `workload` |
-| cycles per 64-pixel wave of eight components | 256 | 256 | bench `workload` |
-| placed cells | about 52,000 | 55,226 placed (57,320 synthesized) | place_04 |
-| utilization of the L | 54% | 53.7% | place_04 |
-| outline | 1.6:1 box, 40% notch | 243.648 x 152.280 um, notch 97.416 x 61.020 um | place_04 |
-| scan chains | eight, within 2% | 882 to 883 flops | place_04 |
-| SLVT share | at most 32% | 0% (LVT only) | place_04 |
-| signal layers | M1 to M7 | M2 to M7 used | route_01 (earlier netlist) |
-| static IR drop | at most 3% per rail | not yet analysed | |
-| hold | SS and FF | +19.6 ps at SS, ideal clocks | place_04 |
+| compute clock, setup at SS | 889 ps, slack not negative | WNS -1.0 ps (1 of 15,465 endpoints), open | route_03 |
+| hold at SS and FF | slack not negative | SS +15.5 ps; FF -12.8 ps at 11 memory data pins, open | route_03 |
+| scan shift at 100 MHz | slack not negative | setup +4.89 ns, hold +15.5 ps at SS | route_03 |
+| stall to every clock-gate enable | met in the cycle it arrives | met (part of setup at SS) | route_03 |
+| latency, issue to Y write | at most 17 cycles | 14 | route_03, bench `workload` |
+| cycles per 64-pixel wave of eight components | 256 | 256 | route_03, bench `workload` |
+| placed cells | about 52,000 | 59,617 with the tree, repair and taps (55,247 after placement, 57,313 synthesized) | route_03 |
+| utilization of the L | 54% | 53.7% after placement | route_03 |
+| outline | 1.6:1 box, 40% notch | 243.648 x 152.280 um, notch 97.416 x 61.020 um | freeze_01 |
+| scan chains | eight, within 2% | 882 to 883 flops, spread 0.11% | route_03 |
+| SLVT share | at most 32% | 0% (LVT only) | route_03 |
+| signal layers | M1 to M7, M8 and M9 for power | met | route_03 |
+| static IR drop | at most 3% per rail | 2.70% (18.9 mV), estimate | route_03 |
+| power on the sustained workload | none stated | 50.8 mW, of which 23.0 mW memories, estimate | route_03 |
+| clock slew at registers, TT | at most 60 ps (sign-off) | 57.6 ps | route_03 |
+| DRC, LVS | clean | 0 markers judged, LVS passed | route_03 |
 
 ## Closed and open
 
@@ -45,24 +53,35 @@ Closed:
 - Reference model (`model/`), 132 tests; reciprocal checked over all 2^23
   fractions (within 0.567 ulp).
 - Murphi models of the buffer ownership rules (`make model`, outside CI).
-- Full-size RTL of every unit; the nine-run testbench passes in sign-off's
-  `bench` check, and the mutant check catches 28 of 30 and 20 of 20 in
+- Full-size RTL of every unit, frozen (run freeze_01). The nine-run
+  testbench passes on RTL and on both netlists; coverage is 100% of lines
+  and 99.3% of branches; the mutant check catches 28 of 30 and 20 of 20 in
   control logic.
 - Own RTL simulation at `LANES` 1 and 3 (`scripts/lanes_sim.sh`).
-- Constraints for the `func` and `shift` modes; sign-off's early check on the
-  placed database gives SIGNOFF PARTIAL with every item passed.
-- Flow through placement at 889 ps within 5% of the period.
+- Constraints for the `func` and `shift` modes; sign-off's sdc, exceptions,
+  constrained and crossings checks pass.
+- Flow to GDS and the hand-off views (`make signoff`): equivalence, RTL
+  match, placement, routing, grid, IR drop, power, DRC, LVS, clocks and
+  electrical checks pass in run route_03.
+- Own checks in `make signoff`: four-state simulation on RTL and netlist,
+  scan shift through all eight chains, SLVT share, and the floorplan and
+  chain check; each fails on its damaged input.
 
 Open:
-- Clock tree, routing, GDS and the full `signoff run`; first trial runs of
-  the tree and the router on an earlier netlist are recorded in `runs/`
-  (cts_01, grt_01, route_01), but their figures predate the current RTL.
-- Coverage, gate-level simulation, equivalence, crossings, power and IR drop
-  have not been run.
-- RTL freeze and the frozen outline.
+- Setup at SS (-1.0 ps) and hold at FF (-12.8 ps) of run route_03, listed
+  in `signoff/pending`. A second ECO round with useful skew for the gated
+  branches and a 10 ps hold margin is in the flow.
+- Memory clock lead: four cache macros lead their input registers by 11.6
+  to 12.6 ps at FF, under the plan's 20 to 40 ps; hold at their pins is
+  judged by sign-off's slack check.
+- The gated clock branches are not balanced against each other (clock skew
+  81.5 ps), which costs the lane paths up to 60 ps of capture clock.
+- Two mutants survive: power-saving clock enables that no port shows
+  (run bench_02).
 - The perspective unit (14,373 cells with its skid buffer) and the cache
   control (6,000 cells with its skid buffer) are over the requirements'
-  estimates of 8,500 and 3,000; the total lies 10% over 52,000.
+  estimates of 8,500 and 3,000; the placed total lies 6% over 52,000, the
+  final total 15% over it.
 
 ## Building
 
@@ -74,8 +93,10 @@ which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off's lock, design, bench and mutant checks, the own simulations at `LANES` 1 and 3, the flow through placement, sign-off's early check and the floorplan check |
+| `make ci` | the test command: model tests, sign-off's lock, design, bench, mutant and coverage checks, the own simulations at `LANES` 1 and 3, the flow through placement, sign-off's early check and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/interp/` |
+| `make signoff` | every stage to GDS, the views, the routed picture, the own checks and the whole `signoff run` (about two hours on eight threads) |
+| `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/` |
 | `make checks` | four-state simulation, scan shift through every chain, SLVT share |
 | `make model` | the Murphi models of the buffer ownership protocol |
 
