@@ -10,11 +10,8 @@ foreach lib [concat $fast_libs $macro_libs] {
 }
 # two rounds: the second starts from the first's extracted result, since
 # rerouting the first round's nets moved hold at FF by up to 18 ps. Useful
-# skew and the wider hold margin belong to the second round, where few
-# endpoints are left; in the first, a 10 ps margin added enough buffers to
-# stop the router on a pin without access (DRT-1231)
+# skew belongs to the second round, where few endpoints are left
 set round $::env(ECO_ROUND)
-set hold_margin [dict get {1 5 2 10} $round]
 set start [dict get {1 5_2_route 2 5_3_eco} $round]
 set result [dict get {1 5_3_eco 2 5_4_eco} $round]
 read_db $build_dir/$start.odb
@@ -173,7 +170,7 @@ puts "eco: [dict size $wide_nets] wide nets split by [format %d $split_buffers] 
 repair_design -slew_margin 15 -cap_margin 15 -verbose
 
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin 5 -verbose
 
 # endpoints that the repair left behind get a delay cell at their own pin
 set inserted 0
@@ -229,10 +226,28 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $report_dir/${result}_congestion.rpt
 
-detailed_route \
-  -output_drc $report_dir/${result}_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
+# the router can stop on an untouched pin that the new cells left without
+# access (DRT-1231); the nets of that pin's cell are then routed again too
+set attempt 0
+while {[catch {detailed_route -output_drc $report_dir/${result}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  incr attempt
+  if {$attempt > 2 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error $message
+  }
+  set inst [$block findInst [file dirname $pin_name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} [file dirname $pin_name]]]
+  }
+  puts "eco: route stopped at $pin_name, its cell's nets routed again"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -start_incremental
+  global_route -end_incremental
+}
 global_connect
 check_antennas -report_file $report_dir/${result}_antennas.rpt
 

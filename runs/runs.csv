@@ -13,3 +13,7 @@ eco_01,eco,2,,,7049,251.424 x 157.140,,-608.2,-198887,5.0,,0,18242,eco_01.rst
 finish_01,views,2,,,7049,251.424 x 157.140,,-608.2,-198863,-0.4,,0,18242,finish_01.rst
 cts_02,cts,2,,,7061,243.648 x 152.280,,0.1,0,9.7,,,16539,cts_02.rst
 grt_02,global route,2,,,7061,243.648 x 152.280,,0.1,0,9.8,0,,16593,grt_02.rst
+route_02,sign-off,2,57313,58840,7061,243.648 x 152.280,53.7,-10.1,-20.1,-177.1,0,18,16478,route_02.rst
+route_03,sign-off,2,57313,59617,7061,243.648 x 152.280,53.7,-1.0,-1.0,-12.8,0,0,16598,route_03.rst
+route_04,sign-off,2,57313,59656,7061,243.648 x 152.280,53.7,4.2,0,-4.0,0,0,16601,route_04.rst
+freeze_01,rtl freeze,2,57320,55247,7061,243.648 x 152.280,53.7,,,,,,,freeze_01.rst

@@ -9,42 +9,42 @@ and the Y slot p2 = j x dP2 + p1 in binary32. It is hardened flat on ASAP7 at
 1.125 GHz (889 ps) as the block `interp`, with `LANES` = 2, in an L-shaped
 outline with the sequencer in its northeast notch.
 
-![Routed block, run route_03](runs/route_03.png)
+![Routed block, run route_04](runs/route_04.png)
 
 **Not signed off.** The RTL is frozen (run freeze_01) and the block has been
-through place, clock tree, routing, ECO, fill and GDS, and through the whole
-`signoff run` in both modes at SS, TT and FF. The last run gave SIGNOFF FAIL
-with 27 checks passed and one failed, slack: setup misses by 1.0 ps at one
-endpoint at SS, and hold at FF misses by up to 12.8 ps at eleven cache
-write-data pins. Both stand in `signoff/pending`.
+through place, clock tree, routing, two ECO rounds, fill and GDS, and through
+the whole `signoff run` in both modes at SS, TT and FF. The last run gave
+SIGNOFF FAIL with 27 checks passed and one failed, slack: hold at FF misses
+by up to 4.0 ps at seven scan links, in both modes. Setup is met. The miss
+stands in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from `make signoff SIGNOFF_FLAGS=--record` at commit 44e2434
-with the ECO round of that commit, run route_03, unless a row says
-otherwise. Timing is sign-off's, on parasitics extracted from the routed
-layout, with 5% OCV. Figures that involve the memories (their paths, power
-and IR drop) rest on the typical-only SRAM views with a 10% derate and are
-estimates.
+Figures are from `make signoff SIGNOFF_FLAGS=--record` on the flow of
+commit 042ef65 with the second ECO round of the commit that adds run
+route_04, unless a row says otherwise. Timing is sign-off's, on parasitics
+extracted from the routed layout, with 5% OCV. Figures that involve the
+memories (their paths, power and IR drop) rest on the typical-only SRAM
+views with a 10% derate and are estimates.
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| compute clock, setup at SS | 889 ps, slack not negative | WNS -1.0 ps (1 of 15,465 endpoints), open | route_03 |
-| hold at SS and FF | slack not negative | SS +15.5 ps; FF -12.8 ps at 11 memory data pins, open | route_03 |
-| scan shift at 100 MHz | slack not negative | setup +4.89 ns, hold +15.5 ps at SS | route_03 |
-| stall to every clock-gate enable | met in the cycle it arrives | met (part of setup at SS) | route_03 |
-| latency, issue to Y write | at most 17 cycles | 14 | route_03, bench `workload` |
-| cycles per 64-pixel wave of eight components | 256 | 256 | route_03, bench `workload` |
-| placed cells | about 52,000 | 59,617 with the tree, repair and taps (55,247 after placement, 57,313 synthesized) | route_03 |
-| utilization of the L | 54% | 53.7% after placement | route_03 |
+| compute clock, setup at SS | 889 ps, slack not negative | WNS +4.2 ps | route_04 |
+| hold at SS and FF | slack not negative | SS +1.8 ps; FF -4.0 ps at 7 scan links, open | route_04 |
+| scan shift at 100 MHz | slack not negative | setup +4.89 ns; hold +1.8 ps at SS, -4.0 ps at FF, open | route_04 |
+| stall to every clock-gate enable | met in the cycle it arrives | met (part of setup at SS) | route_04 |
+| latency, issue to Y write | at most 17 cycles | 14 | route_04, bench `workload` |
+| cycles per 64-pixel wave of eight components | 256 | 256 | route_04, bench `workload` |
+| placed cells | about 52,000 | 59,656 with the tree, repair and taps (55,247 after placement, 57,313 synthesized) | route_04 |
+| utilization of the L | 54% | 53.7% after placement | route_03 placement |
 | outline | 1.6:1 box, 40% notch | 243.648 x 152.280 um, notch 97.416 x 61.020 um | freeze_01 |
-| scan chains | eight, within 2% | 882 to 883 flops, spread 0.11% | route_03 |
-| SLVT share | at most 32% | 0% (LVT only) | route_03 |
-| signal layers | M1 to M7, M8 and M9 for power | met | route_03 |
-| static IR drop | at most 3% per rail | 2.70% (18.9 mV), estimate | route_03 |
-| power on the sustained workload | none stated | 50.8 mW, of which 23.0 mW memories, estimate | route_03 |
-| clock slew at registers, TT | at most 60 ps (sign-off) | 57.6 ps | route_03 |
-| DRC, LVS | clean | 0 markers judged, LVS passed | route_03 |
+| scan chains | eight, within 2% | 882 to 883 flops, spread 0.11% | route_04 |
+| SLVT share | at most 32% | 0% (LVT only) | route_04 |
+| signal layers | M1 to M7, M8 and M9 for power | met | route_04 |
+| static IR drop | at most 3% per rail | 2.70% (18.9 mV), estimate | route_04 |
+| power on the sustained workload | none stated | 50.8 mW, of which 23.0 mW memories, estimate | route_04 |
+| clock slew at registers, TT | at most 60 ps (sign-off) | 57.6 ps | route_04 |
+| DRC, LVS | clean | 0 markers judged, LVS passed | route_04 |
 
 ## Closed and open
 
@@ -62,26 +62,26 @@ Closed:
   constrained and crossings checks pass.
 - Flow to GDS and the hand-off views (`make signoff`): equivalence, RTL
   match, placement, routing, grid, IR drop, power, DRC, LVS, clocks and
-  electrical checks pass in run route_03.
+  electrical checks pass in run route_04.
 - Own checks in `make signoff`: four-state simulation on RTL and netlist,
   scan shift through all eight chains, SLVT share, and the floorplan and
   chain check; each fails on its damaged input.
 
 Open:
-- Setup at SS (-1.0 ps) and hold at FF (-12.8 ps) of run route_03, listed
-  in `signoff/pending`. A second ECO round with useful skew for the gated
-  branches and a 10 ps hold margin is in the flow.
+- Hold at FF of run route_04: -4.0 ps at seven scan links into lane 1's
+  alignment registers, in both modes, listed in `signoff/pending`. A third
+  ECO round or a hold margin that allows for the reroute was not run.
 - Memory clock lead: four cache macros lead their input registers by 11.6
-  to 12.6 ps at FF, under the plan's 20 to 40 ps; hold at their pins is
-  judged by sign-off's slack check.
+  to 12.6 ps at FF, under the plan's 20 to 40 ps; hold at their pins is met
+  at sign-off.
 - The gated clock branches are not balanced against each other (clock skew
-  81.5 ps), which costs the lane paths up to 60 ps of capture clock.
+  80.8 ps), which costs the lane paths up to 60 ps of capture clock.
 - Two mutants survive: power-saving clock enables that no port shows
   (run bench_02).
 - The perspective unit (14,373 cells with its skid buffer) and the cache
   control (6,000 cells with its skid buffer) are over the requirements'
-  estimates of 8,500 and 3,000; the placed total lies 6% over 52,000, the
-  final total 15% over it.
+  estimates of 8,500 and 3,000; the placed total lies 6% over 52,000, and
+  the final total, with the tree, repair buffers and taps, 15% over it.
 
 ## Building
 
