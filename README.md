@@ -21,8 +21,9 @@ stands in `signoff/pending`.
 ## Targets and results
 
 Figures are from `make signoff SIGNOFF_FLAGS=--record` on the flow of
-commit 042ef65 with the second ECO round of the commit that adds run
-route_04, unless a row says otherwise. Timing is sign-off's, on parasitics
+commit 661e3e9 (run route_04, whose first ECO round's database was kept
+from run route_03, since that round is unchanged), unless a row says
+otherwise. Timing is sign-off's, on parasitics
 extracted from the routed layout, with 5% OCV. Figures that involve the
 memories (their paths, power and IR drop) rest on the typical-only SRAM
 views with a 10% derate and are estimates.
