@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/scan_order.tcl
 set_thread_count 8
 
 # memories have only a typical view, loaded in both corners
@@ -252,17 +253,56 @@ while {[llength $pending]} {
   }
 }
 
-# ungated flops on the tree get buffers that stand for the gate delay the
-# others see, so that port registers stay near the mean arrival
-refresh_timing
-set gated_arrivals {}
-foreach gate $register_gates {
-  foreach pin [sink_pins [[$gate findITerm GCLK] getNet]] {
-    lappend gated_arrivals [clock_arrival $pin ss]
+# a clone hangs on its original's leaf, which may lie far off, so each
+# clone takes the clk leaf whose buffer is nearest; with the long stub such
+# clones arrived up to 30 ps after the other gates
+set leaves {}
+foreach net $tree_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "BUFx12f_ASAP7_75t_L"} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          lappend leaves [list $net {*}[[$driver getInst] getLocation]]
+        }
+      }
+      break
+    }
   }
 }
-set gated_mean [mean $gated_arrivals]
-set groups {}
+set moved_clones 0
+foreach clone $clones {
+  lassign [$clone getLocation] x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set input [$clone findITerm CLK]
+  if {$best ne "" && [[$input getNet] getName] ne [$best getName] && [lsearch -exact $tree_nets [$input getNet]] >= 0} {
+    $input disconnect
+    $input connect $best
+    incr moved_clones
+  }
+}
+puts "clock gates: $moved_clones clones moved to their nearest leaf"
+
+# balance: the builder does not see through the gates, so their clock pins
+# arrive about 45 ps apart and each gate's own delay follows its load. Every
+# gate and every group of ungated flops whose sinks arrive more than 10 ps
+# ahead of the latest gets a buffer in front, round by round, so that the
+# registers of clk see one arrival at SS. A delay buffer of ungated flops is
+# sized, like the gates, for the slew at its flops
+proc group_arrival {pins} {
+  return [mean [lmap pin $pins {clock_arrival $pin ss}]]
+}
+set items {}
+foreach gate $register_gates {
+  lappend items [list gate $gate [sink_pins [[$gate findITerm GCLK] getNet]]]
+}
 foreach net $tree_nets {
   set flops {}
   foreach iterm [$net getITerms] {
@@ -272,32 +312,52 @@ foreach net $tree_nets {
     }
   }
   if {[llength $flops]} {
-    lappend groups [list $net $flops]
+    lappend items [list flops $net $flops]
   }
 }
-# each delay buffer is then sized, like the gates, for the slew at its flops
 set delay_masters {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set delay_buffers 0
-for {set round 0} {$round < 3} {incr round} {
-  set short {}
-  foreach group $groups {
-    lassign $group net flops
-    if {$gated_mean - [mean [lmap pin $flops {clock_arrival $pin ss}]] > 10.0} {
-      lappend short $group
+set balance_tolerance 10.0
+set balance_buffers 0
+refresh_timing
+for {set round 0} {$round < 8} {incr round} {
+  set arrivals [lmap item $items {group_arrival [lindex $item 2]}]
+  set sorted [lsort -real $arrivals]
+  if {$round == 0} {
+    set target [lindex $sorted end]
+    foreach item $items arrival $arrivals {
+      if {$arrival > [lindex $sorted [expr {[llength $sorted] * 95 / 100}]]} {
+        lassign $item kind object pins
+        puts [format "late %s %s: %.1f ps, %d sinks" $kind [$object getName] $arrival [llength $pins]]
+      }
     }
   }
-  if {![llength $short]} {
-    break
-  }
-  set groups {}
+  puts [format "balance round %d: %d groups, arrival min %.1f median %.1f p90 %.1f max %.1f ps, target %.1f" $round [llength $items] \
+    [lindex $sorted 0] [lindex $sorted [expr {[llength $sorted] / 2}]] [lindex $sorted [expr {[llength $sorted] * 9 / 10}]] \
+    [lindex $sorted end] $target]
+  set next_items {}
   set inserted {}
-  foreach group $short {
-    lassign $group net flops
-    set buffer [$block findInst [get_full_name [insert_buffer -net [$net getName] -load_pins $flops \
-      -buffer_cell BUFx2_ASAP7_75t_L -buffer_name clkdelay -net_name clkdelay_net]]]
-    lappend groups [list [[$buffer findITerm Y] getNet] $flops]
-    lappend inserted $buffer $flops
-    incr delay_buffers
+  foreach item $items arrival $arrivals {
+    lassign $item kind object pins
+    if {$target - $arrival <= $balance_tolerance} {
+      lappend next_items $item
+      continue
+    }
+    if {$kind eq "gate"} {
+      set location [lmap coordinate [$object getLocation] {expr {double($coordinate) / $dbu}}]
+      insert_buffer -net [[[$object findITerm CLK] getNet] getName] -load_pins [list "[$object getName]/CLK"] \
+        -buffer_cell BUFx2_ASAP7_75t_L -location $location -buffer_name clkbal -net_name clkbal_net
+      lappend next_items $item
+    } else {
+      set buffer [$block findInst [get_full_name [insert_buffer -net [$object getName] -load_pins $pins \
+        -buffer_cell BUFx2_ASAP7_75t_L -buffer_name clkdelay -net_name clkdelay_net]]]
+      lappend next_items [list flops [[$buffer findITerm Y] getNet] $pins]
+      lappend inserted $buffer $pins
+    }
+    incr balance_buffers
+  }
+  set items $next_items
+  if {[llength $sorted] == 0 || $target - [lindex $sorted 0] <= $balance_tolerance} {
+    break
   }
   refresh_timing
   foreach {buffer flops} $inserted {
@@ -310,7 +370,7 @@ for {set round 0} {$round < 3} {incr round} {
   }
   refresh_timing
 }
-puts "ungated flops: $delay_buffers delay buffers"
+puts "balance: $balance_buffers buffers"
 
 # memory clocks: the macros need about 50 ps of hold, so each macro's clock
 # should lead the registers feeding it by 20 to 40 ps at FF
@@ -389,6 +449,25 @@ dict for {gate path} $paths {
     [memory_lead $path] \
     [expr {[mean [lmap register $registers {clock_arrival $register ss}]] - [clock_arrival $clock_pin ss]}]]
 }
+
+# arrival at every clk register for the record
+foreach corner {ss ff} {
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]] && [[[$inst findITerm CLK] getNet] getName] ne "NULL"} {
+      set pin "[$inst getName]/CLK"
+      if {[lmap clock [get_property [get_pins $pin] clocks] {get_property $clock name}] eq "clk"} {
+        lappend arrivals [clock_arrival $pin $corner]
+      }
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  puts [format "clk registers at %s: %d, arrival min %.1f mean %.1f max %.1f ps, skew %.1f ps" $corner [llength $arrivals] \
+    [lindex $arrivals 0] [mean $arrivals] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+}
+
+# chains stitched again now that each flop's clock net is known
+puts "scan chains after the tree: [scan_restitch $scan_chains]"
 detailed_placement
 
 # port budgets are taken from the built tree's mean arrival
