@@ -30,6 +30,9 @@ proc scene_summary {label} {
   }
 }
 
+estimate_parasitics -placement
+source flow/decap.tcl
+
 # layers: M8 and M9 carry only power; M2 is kept half free for pin access
 # and M3 a third, judged from the congestion map of the first run
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
