@@ -9,8 +9,8 @@ foreach lib [concat $fast_libs $macro_libs] {
   read_liberty -corner ff $lib
 }
 # two rounds: the second starts from the first's extracted result, since
-# rerouting the first round's nets moved hold at FF by up to 18 ps. Useful
-# skew belongs to the second round, where few endpoints are left
+# rerouting the first round's nets moved hold at FF by up to 18 ps. Any
+# useful skew is the clock tree stage's, not the ECO's
 set round $::env(ECO_ROUND)
 set start [dict get {1 5_2_route 2 5_3_eco} $round]
 set result [dict get {1 5_3_eco 2 5_4_eco} $round]
@@ -70,45 +70,6 @@ global_route -start_incremental
 # the stall tree's nets are dont_touch from placement, and setup repair
 # stops on them with ODB-0373; its cells keep their planned sizes
 unset_dont_touch [get_nets -quiet stall_*]
-
-# useful skew: a clock gate whose registers end failing setup paths, while
-# the paths that its registers start have 40 ps to spare, gets a buffer at
-# its clock input. The gated branches are not balanced against each other,
-# and these endpoints see their capture clock up to 60 ps early
-if {$round == 2} {
-  set ends {}
-  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
-    lappend ends [get_full_name [$path pin]]
-  }
-  set skewed {}
-  foreach end_name $ends {
-    set flop [get_cells -of_objects [get_pins $end_name]]
-    set clock_net [get_nets -of_objects [get_pins -of_objects $flop -filter "direction == input && is_clock"]]
-    set gate [get_cells -of_objects [get_pins -of_objects $clock_net -filter "direction == output"]]
-    set gate_name [get_full_name $gate]
-    if {![string match ICG* [get_property $gate ref_name]] || [dict exists $skewed $gate_name]} {
-      continue
-    }
-    set spare 1e9
-    foreach sink [get_pins -of_objects $clock_net -filter "direction == input"] {
-      foreach output [get_pins -of_objects [get_cells -of_objects $sink] -filter "direction == output"] {
-        set spare [expr {min($spare, [get_property $output slack_max])}]
-      }
-    }
-    dict set skewed $gate_name $spare
-  }
-  set delayed 0
-  dict for {gate_name spare} $skewed {
-    if {$spare < 40.0} {
-      continue
-    }
-    set clock_input "$gate_name/CLK"
-    insert_buffer -net [get_full_name [get_nets -of_objects [get_pins $clock_input]]] -load_pins [list $clock_input] \
-      -buffer_cell BUFx2_ASAP7_75t_L -buffer_name eco_skew -net_name eco_skew_net
-    incr delayed
-  }
-  puts "eco: $delayed of [dict size $skewed] clock gates of failing endpoints delayed"
-}
 
 # wide nets on failing setup paths are split by location, which the
 # repair's rebuffering fails to do on them (RSZ-0075). The loads are cut into
@@ -170,7 +131,9 @@ puts "eco: [dict size $wide_nets] wide nets split by [format %d $split_buffers] 
 repair_design -slew_margin 15 -cap_margin 15 -verbose
 
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin 5 -verbose
+# the second round's few buffers keep a wider margin, since its reroute
+# took 6 ps from a scan link repaired with 5
+repair_timing -hold -hold_margin [dict get {1 5 2 10} $round] -verbose
 
 # endpoints that the repair left behind get a delay cell at their own pin
 set inserted 0
