@@ -16,8 +16,8 @@ VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v _ss.lib _ff.lib
 
 .PHONY: cts grt route eco finish gds views picture clean-backend
 
-STAMP_cts = flow/cts.tcl flow/settings.tcl constraints/func.sdc
-STAMP_grt = flow/grt.tcl flow/settings.tcl constraints/func.sdc
+STAMP_cts = flow/cts.tcl flow/scan_order.tcl flow/scan.tcl flow/settings.tcl constraints/func.sdc
+STAMP_grt = flow/grt.tcl flow/decap.tcl flow/settings.tcl constraints/func.sdc
 STAMP_route = flow/route.tcl flow/settings.tcl
 STAMP_eco = flow/eco.tcl flow/settings.tcl constraints/func.sdc
 STAMP_finish = flow/finish.tcl flow/settings.tcl constraints/func.sdc
@@ -60,20 +60,47 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def $(call stamp,gds)
 	  -r flow/gds.py 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log; test $${PIPESTATUS[0]} -eq 0
 
 # hand-off views, each corner in its own session
-$(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib $(VIEWS_DIR)/$(DESIGN_TOP)_ss.spef $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v &: \
-  $(FLOW_BUILD)/6_final.odb $(call stamp,views)
+$(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib $(VIEWS_DIR)/$(DESIGN_TOP)_ss.spef $(FLOW_BUILD)/7_abstract.lef $(VIEWS_DIR)/$(DESIGN_TOP).v &: \
+  $(FLOW_BUILD)/6_final.odb $(call stamp,views) $(FLOW_LIBS)
+	@mkdir -p $(FLOW_BUILD)/logs
 	VIEW_CORNER=ss VIEWS_DIR=$(VIEWS_DIR) $(BACKEND_RUN) -log $(FLOW_BUILD)/logs/7_views_ss.log flow/views.tcl
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib $(VIEWS_DIR)/$(DESIGN_TOP)_ff.spef &: $(FLOW_BUILD)/6_final.odb $(call stamp,views)
+# after the slow corner, so that only one session runs at a time
+$(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib $(VIEWS_DIR)/$(DESIGN_TOP)_ff.spef &: $(FLOW_BUILD)/6_final.odb $(call stamp,views) $(FLOW_LIBS) \
+  | $(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib
+	@mkdir -p $(FLOW_BUILD)/logs
 	VIEW_CORNER=ff VIEWS_DIR=$(VIEWS_DIR) $(BACKEND_RUN) -log $(FLOW_BUILD)/logs/7_views_ff.log flow/views.tcl
+
+# the abstract's obstructions cut to the L, with the outline on OVERLAP
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(FLOW_BUILD)/7_abstract.lef $(FLOW_BUILD)/6_final.def flow/lef_outline.py
+	$(PYTHON) flow/lef_outline.py --def $(FLOW_BUILD)/6_final.def --lef $< --out $@
 
 $(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FLOW_BUILD)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+# stand-alone constraints with the tree's latencies written in, since the
+# flow's own take them from the sign-off command's procedures at run time
+$(VIEWS_DIR)/%.sdc: constraints/integration/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# every view read back once, each corner in a session of its own; the kit's
+# liberty gives STA-1212 on a few cells, every other warning fails
+.PHONY: views-check
+views-check: $(VIEW_FILES) $(FLOW_LIBS) flow/views_readback.tcl
+	@mkdir -p $(FLOW_BUILD)/logs
+	sed -e 's/^#LAYER OVERLAP/LAYER OVERLAP/' -e 's/^#  TYPE OVERLAP ;/  TYPE OVERLAP ;/' -e 's/^#END OVERLAP/END OVERLAP/' \
+	  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef > $(FLOW_BUILD)/7_tech_overlap.lef
+	grep -q '^LAYER OVERLAP' $(FLOW_BUILD)/7_tech_overlap.lef
+	for corner in ss ff; do \
+	  log=$(FLOW_BUILD)/logs/7_views_check_$$corner.log; \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) FLOW_BUILD=$(FLOW_BUILD) DESIGN_TOP=$(DESIGN_TOP) \
+	    $(OPENROAD) -no_init -no_splash -exit -threads 4 flow/views_readback.tcl > $$log 2>&1; \
+	  status=$$?; grep -E '^(readback|Error)' $$log; \
+	  if grep -E '^\[(WARNING|ERROR)' $$log | grep -v 'STA-1212'; then status=1; fi; \
+	  if [ $$status -ne 0 ]; then echo "views-check: FAIL at $$corner, see $$log"; exit 1; fi; \
+	done
 
 clean-backend:
 	rm -rf $(FLOW_BUILD)/4_* $(FLOW_BUILD)/5_* $(FLOW_BUILD)/6_* $(VIEWS_DIR)

@@ -1,5 +1,5 @@
 source flow/settings.tcl
-set_thread_count 8
+set_thread_count $threads
 
 # one corner a session: with both loaded, the fast view takes the slow
 # corner's clock-to-output and hides hold at the top level
@@ -24,11 +24,11 @@ set top [[ord::get_db_block] getName]
 set channel [open constraints/func.sdc]
 set lines [split [read $channel] "\n"]
 close $channel
-set channel [open $views_dir/${top}_model.sdc w]
+set channel [open $build_dir/7_model_$corner.sdc w]
 puts $channel [join [lsearch -all -inline -not -glob $lines "set_driving_cell *"] "\n"]
 close $channel
 set ::clock_tree_built 1
-read_sdc $views_dir/${top}_model.sdc
+read_sdc $build_dir/7_model_$corner.sdc
 set_propagated_clock [all_clocks]
 
 define_process_corner -ext_model_index 0 X
@@ -39,7 +39,9 @@ read_spef $views_dir/${top}_$corner.spef
 write_timing_model -library_name ${top}_$corner -cell_name $top $views_dir/${top}_$corner.lib
 
 if {$corner eq "ss"} {
-  write_abstract_lef $views_dir/$top.lef
+  # the abstract blocks the notch on every layer; flow/lef_outline.py cuts it
+  # to the L before it goes into the views
+  write_abstract_lef $build_dir/7_abstract.lef
   set physical {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
