@@ -36,5 +36,9 @@ clean:
 # the whole sign-off: every stage to GDS and the views, the command, and
 # the project's own checks; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
-signoff: $(FLOW_BUILD)/6_final.gds views picture checks floorplan-check
-	signoff run signoff/interp.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/interp
+# the own checks run even when the command fails, and either failing fails
+signoff: $(FLOW_BUILD)/6_final.gds views picture
+	status=0; \
+	signoff run signoff/interp.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/interp || status=1; \
+	$(MAKE) -k checks floorplan-check views-check || status=1; \
+	exit $$status

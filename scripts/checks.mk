@@ -1,9 +1,9 @@
 CHECKS_DB ?= $(FLOW_BUILD)/6_final.odb
 CHECKS_DIR := build/checks
 
-.PHONY: checks xprop scan-sim vt-share
+.PHONY: checks xprop scan-sim vt-share clock-report stall-report
 
-checks: xprop scan-sim vt-share
+checks: xprop scan-sim vt-share clock-report stall-report
 
 xprop: $(FLOW_BUILD)/1_synth.v
 	bash scripts/xprop_sim.sh
@@ -27,3 +27,58 @@ vt-share: $(CHECKS_DB)
 	  else \
 	    echo "vt_share: selftest FAIL, a limit of 0% did not fail"; exit 1; \
 	  fi
+
+# register clock skew target in ps, from the specification's clocking section
+CLOCK_SKEW_TARGET_PS ?= 40
+REPORT_RUN = $(FLOW_ENV) $(OPENROAD) -no_init -no_splash -threads 4 -exit
+
+# the self-test puts six buffers in front of one flop's clock in a scratch
+# database, which must fail against the skew measured on the intact one
+clock-report: $(CHECKS_DB) $(FLOW_LIBS)
+	@mkdir -p $(CHECKS_DIR)/clock_selftest
+	status=0; \
+	for corner in ss ff; do \
+	  REPORT_CORNER=$$corner REPORT_DB=$(CHECKS_DB) REPORT_DIR=$(CHECKS_DIR) CLOCK_SKEW_TARGET_PS=$(CLOCK_SKEW_TARGET_PS) \
+	    $(REPORT_RUN) scripts/clock_report.tcl > $(CHECKS_DIR)/clock_$$corner.log 2>&1 || status=1; \
+	  grep "^clock_report" $(CHECKS_DIR)/clock_$$corner.log; \
+	done; \
+	skew=$$(sed -n 's/^clock_report: clk ss registers .* skew \([0-9.]*\) ps, derated.*$$/\1/p' $(CHECKS_DIR)/clock_ss.rpt); \
+	damaged=$(CHECKS_DIR)/clock_selftest/damaged.odb; \
+	REPORT_CORNER=ss REPORT_DB=$(CHECKS_DB) CLOCK_SKEW_TARGET_PS=0 CLOCK_DAMAGE_DB=$$damaged $(REPORT_RUN) scripts/clock_report.tcl \
+	  > $(CHECKS_DIR)/clock_selftest/damage.log 2>&1 && [ -n "$$skew" ] && \
+	REPORT_CORNER=ss CLOCK_SKEW_TARGET_PS=$$skew REPORT_DB=$$damaged REPORT_DIR=$(CHECKS_DIR)/clock_selftest \
+	  $(REPORT_RUN) scripts/clock_report.tcl > $(CHECKS_DIR)/clock_selftest/clock_ss.log 2>&1; \
+	selftest=$$?; rm -f $$damaged; \
+	grep "^clock_report" $(CHECKS_DIR)/clock_selftest/damage.log $(CHECKS_DIR)/clock_selftest/clock_ss.log; \
+	if [ $$selftest -ne 0 ] && grep -q "^clock_report: FAIL, clk skew .* is above $$skew ps" $(CHECKS_DIR)/clock_selftest/clock_ss.log; then \
+	  echo "clock_report: selftest PASS, the delayed flop fails against $$skew ps"; \
+	else \
+	  echo "clock_report: selftest FAIL, the delayed flop did not fail on skew"; exit 1; \
+	fi; \
+	exit $$status
+
+# the self-test moves the stall's input delay to 800 ps, which must fail
+stall-report: $(CHECKS_DB) $(FLOW_LIBS)
+	@mkdir -p $(CHECKS_DIR)/stall_selftest
+	REPORT_DB=$(CHECKS_DB) REPORT_DIR=$(CHECKS_DIR) $(REPORT_RUN) scripts/stall_report.tcl > $(CHECKS_DIR)/stall.log 2>&1; \
+	status=$$?; grep "^stall_report" $(CHECKS_DIR)/stall.log; \
+	printf 'source constraints/func.sdc\nset_input_delay {*}$$clk_edge -max 800 [get_ports seq_stall]\n' \
+	  > $(CHECKS_DIR)/stall_selftest/func_late_stall.sdc; \
+	STALL_SDC=$(CHECKS_DIR)/stall_selftest/func_late_stall.sdc REPORT_DB=$(CHECKS_DB) REPORT_DIR=$(CHECKS_DIR)/stall_selftest \
+	  $(REPORT_RUN) scripts/stall_report.tcl > $(CHECKS_DIR)/stall_selftest/stall.log 2>&1; \
+	selftest=$$?; grep "^stall_report" $(CHECKS_DIR)/stall_selftest/stall.log; \
+	if [ $$selftest -ne 0 ] && grep -q '^stall_report: FAIL, .* slack -[0-9.]* ps' $(CHECKS_DIR)/stall_selftest/stall.log; then \
+	  echo "stall_report: selftest PASS, an input delay of 800 ps fails"; \
+	else \
+	  echo "stall_report: selftest FAIL, an input delay of 800 ps did not fail"; exit 1; \
+	fi; \
+	exit $$status
+
+# the LEF abstract against the L, the pin sides and the GDS; the self-test
+# damages copies of the abstract, each of which must fail
+.PHONY: lef-check
+checks: lef-check
+
+lef-check: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).gds
+	$(PYTHON) scripts/check_lef.py --lef $(VIEWS_DIR)/$(DESIGN_TOP).lef --gds $(VIEWS_DIR)/$(DESIGN_TOP).gds \
+	  --selftest --work $(CHECKS_DIR)/lef
