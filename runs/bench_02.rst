@@ -41,3 +41,7 @@ previous unstalled cycle loads it in both designs. They stay listed as
 survivors. Coverage is 100% of lines and 99.3% of branches (sign-off's
 coverage check); the branch not reached is the carry of a short sum in
 ``interp_fma_sum``.
+
+Run bench_03 took up the two power-only survivors again. A bench check on
+their gate enables is refused by sign-off's design check, because the bench
+may not reach inside the design, so both still survive.
