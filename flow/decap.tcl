@@ -1,9 +1,10 @@
 # decap cells where switching is densest, before the router sees the rows;
 # fillers come after routing. Instance power at SS with the default
-# activity is summed in bins. The densest bins that together draw three
-# quarters of the standard cells' power, and every bin that holds a clock
-# gate, take decaps in the middle of their free gaps, two sites clear of the
-# cells on either side
+# activity is summed in bins, on pin loads alone, since a wire estimate
+# here leaves repair_design with two kinds of parasitics (EST-0104). The
+# densest bins that together draw three quarters of the standard cells'
+# power, and every bin that holds a clock gate, take decaps in the middle
+# of their free gaps, two sites clear of the cells on either side
 set decap_masters {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L}
 set decap_bin 10.0
 set decap_power_share 0.75

@@ -30,7 +30,6 @@ proc scene_summary {label} {
   }
 }
 
-estimate_parasitics -placement
 source flow/decap.tcl
 
 # layers: M8 and M9 carry only power; M2 is kept half free for pin access
