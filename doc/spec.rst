@@ -50,13 +50,14 @@ Units
      - Estimate (cells)
      - Contents
    * - Clause front end and stall control
-     - ``interp_frontend``
+     - ``interp_frontend``, ``interp_admit``, ``interp_result_pipe``
      - 4,000
      - clause queue, group and component sequencing, grant handling,
-       bank-conflict passes and replays, busy, conflict counter, half and
-       slot state, issue register
+       bank-conflict passes and replays, busy, conflict counter, pixel
+       admission, half and slot state, issue register, write fields carried
+       to the result ports
    * - Perspective unit
-     - ``interp_persp``, ``interp_recip``
+     - ``interp_persp``, ``interp_recip``, ``interp_fmul``
      - 8,500
      - reciprocal by table and two Newton steps, one shared multiplier for
        i and j in alternate cycles
@@ -86,9 +87,89 @@ Units
      -
      - the only modules that instantiate kit cells or macros
 
-``LANES`` (default 2, legal 1 to 3) sets the number of lanes. The sizing rule
-is that ``LANES`` takes the value whose placed cell count lies nearest
-52,000.
+Each of the three input skid buffers (``interp_skid``) belongs to the unit
+that it feeds. ``LANES`` (default 2, legal 1 to 3) sets the number of lanes.
+The sizing rule is that ``LANES`` takes the value whose placed cell count
+lies nearest 52,000.
+
+Measured size
+~~~~~~~~~~~~~
+
+At ``LANES`` = 2 the placement of run route_03, which run route_04 kept,
+holds 55,247 standard cells against the estimate of 52,000 (taps, fillers
+and the seven memories not counted). The table was produced by
+``openroad -no_init -no_splash -exit scripts/unit_cells.tcl``, which reads
+the synthesized netlist, the synthesis report and the placed database of
+the build folder (``build/interp`` unless ``FLOW_BUILD`` names another).
+Registers and clock gates carry the name of their unit. Every other
+synthesized cell is given the unit of the named cells that share its
+internal nets, directly or through other such cells. On the netlist this
+reproduces the synthesis report for every instance but one gate of the
+pixel admission, which is counted here at the top level. Placement removes 4,179 synthesized cells
+(4,167 buffers and 12 inverters) and adds its repair and port buffers
+outside the units, so every unit is smaller placed than synthesized. A unit
+is called far off when it lies more than a quarter from its estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 11 9 49
+
+   * - Unit
+     - Estimate
+     - Synthesized
+     - Placed
+     - Reason where far off
+   * - Clause front end and stall control, with the clause skid buffer
+     - 4,000
+     - 3,273
+     - 2,907
+     - 771 flops in all. The clause queue and its skid buffer keep only the
+       18 bits of the 48-bit clause word that the unit reads.
+   * - Perspective unit, with the pixel skid buffer
+     - 8,500
+     - 14,373
+     - 13,478
+     - 1,081 flops and three multiplier arrays (first Newton step, second
+       Newton step used twice, shared i and j multiplier), whose products
+       are registered in carry-save form in 312 flops. iq, jq and the index
+       wait in 252 flops while the reciprocal forms. The skid buffer adds
+       221 flops without clock gates, so each entry bit needs a load
+       multiplexer (1,220 cells).
+   * - Pixel buffer and tags
+     - 3,000
+     - 3,023
+     - 2,722
+     -
+   * - Parameter cache, with the cache-write skid buffer
+     - 3,000
+     - 5,994
+     - 5,180
+     - 1,419 flops: six 128-bit read registers (768), the two 140-bit
+       write-buffer entries (280), the write-data register (128) and two
+       96-bit broadcast registers (192). The skid buffer adds 283 flops
+       with load multiplexers (1,571 cells).
+   * - Slot datapaths, two lanes
+     - 32,000
+     - 29,941
+     - 28,256
+     -
+   * - AHB slave and crossings
+     - 1,500
+     - 694
+     - 576
+     - 116 flops. CONFIG holds 3 bits, and CONFLICTS is a 32-bit copy
+       refreshed by the status handshake.
+   * - Outside the units
+     -
+     - 15
+     - 2,128
+     - port buffers 531, repair buffers 1,554, stall tree 19, scan input
+       buffers and lockup latch 9, top-level gates 13, tie cells 2
+   * - Total
+     - 52,000
+     - 57,313
+     - 55,247
+     -
 
 Pipeline and latency
 --------------------
@@ -157,9 +238,14 @@ Stall
 clock edge. It freezes the unit in that cycle. Every frozen register sits
 behind a clock gate whose enable is (the group's load AND NOT stall) OR
 reset, so the stall reaches only clock-gate enables, the grant
-qualification and the pop of each input skid buffer (four flops in each). Gates that take the stall drive at most 32 flops directly, so
-their clock leads the registers by about 50 ps. The three input skid
-buffers, the synchronizers and the clock-domain handshakes are not frozen.
+qualification and the pop of each input skid buffer (four flops in each).
+A data register's load is high only in cycles in which the register takes
+new data, so that, as with the memories, its gate stays off while the unit
+is idle. Only the valid and control bits of the pipelines, which are reset,
+are loaded in every cycle without stall. Gates that take the stall drive at
+most 32 flops directly, so their clock leads the registers by about 50 ps.
+The three input skid buffers, the synchronizers and the clock-domain
+handshakes are not frozen.
 
 The budget of the stall path at the slow corner:
 
