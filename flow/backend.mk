@@ -23,6 +23,7 @@ STAMP_eco = flow/eco.tcl flow/settings.tcl constraints/func.sdc
 STAMP_finish = flow/finish.tcl flow/settings.tcl constraints/func.sdc
 STAMP_gds = flow/gds.py
 STAMP_views = flow/views.tcl flow/settings.tcl constraints/func.sdc
+STAMP_sdc = flow/integration_sdc.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 
 cts: $(FLOW_BUILD)/4_cts.odb
 grt: $(FLOW_BUILD)/5_1_grt.odb
@@ -80,10 +81,24 @@ $(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FLOW_BUILD)/6_final.gds
 	cp $< $@
 
 # stand-alone constraints with the tree's latencies written in, since the
-# flow's own take them from the sign-off command's procedures at run time
-$(VIEWS_DIR)/%.sdc: constraints/integration/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# flow's own take them from the sign-off command's procedures at run time.
+# Each mode and corner is measured in a session of its own, one at a time,
+# and the join takes setup from SS and hold from FF
+SDC_LATENCIES := $(foreach mode,func shift,$(foreach corner,ss ff,$(FLOW_BUILD)/7_latency_$(mode)_$(corner).dict))
+
+$(SDC_LATENCIES) &: $(FLOW_BUILD)/6_final.odb $(VIEWS_DIR)/$(DESIGN_TOP)_ss.spef $(VIEWS_DIR)/$(DESIGN_TOP)_ff.spef \
+  $(call stamp,sdc) $(FLOW_LIBS)
+	@mkdir -p $(FLOW_BUILD)/logs
+	for mode in func shift; do \
+	  for corner in ss ff; do \
+	    SDC_MODE=$$mode SDC_STEP=$$corner VIEWS_DIR=$(VIEWS_DIR) \
+	      $(BACKEND_RUN) -log $(FLOW_BUILD)/logs/7_sdc_$${mode}_$$corner.log flow/integration_sdc.tcl || exit 1; \
+	  done; \
+	done
+
+$(VIEWS_DIR)/%.sdc: $(SDC_LATENCIES) $(call stamp,sdc)
+	SDC_MODE=$* SDC_STEP=join VIEWS_DIR=$(VIEWS_DIR) FLOW_BUILD=$(FLOW_BUILD) \
+	  $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_BUILD)/logs/7_sdc_$*.log flow/integration_sdc.tcl
 
 # every view read back once, each corner in a session of its own; the kit's
 # liberty gives STA-1212 on a few cells, every other warning fails
@@ -108,5 +123,6 @@ clean-backend:
 # picture of the routed block
 picture: $(FLOW_BUILD)/reports/6_final.png
 
-$(FLOW_BUILD)/reports/6_final.png: $(FLOW_BUILD)/6_final.odb flow/final_image.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) -no_init -no_splash -gui -log $(FLOW_BUILD)/logs/6_final_image.log flow/final_image.tcl
+# -exit, since the GUI otherwise waits after an error and exit 1 returns 0
+$(FLOW_BUILD)/reports/6_final.png: $(FLOW_BUILD)/6_final.odb flow/final_image.tcl flow/settings.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) -no_init -no_splash -gui -exit -log $(FLOW_BUILD)/logs/6_final_image.log flow/final_image.tcl
