@@ -145,3 +145,69 @@ Not checked
   rule set.
 - The Liberty views give ``VDD`` and ``VSS`` as plain input pins.
 - Sign-off was not run on the views.
+
+Generated constraints
+---------------------
+
+The hand-resolved constraints were 35 ps off at FF and held for one layout
+only. ``make views`` now writes both files with ``flow/integration_sdc.tcl``
+from the routed database and the SPEF of the views. It reads the flow's
+constraints once per mode and corner, each in a session of its own, and
+records the register nearest the mean latency of each clock and that
+register's early and late latency. A last step writes every ``-max`` port
+delay with the SS late latency and every ``-min`` delay with the FF early
+latency. The FF sessions pick other registers than the SS ones::
+
+   integration_sdc func ss clk: g_lane[0].u_lane.u_y.g_hold[1].u_hold.g_slice[0].slice_q[0]$_DFF_P_/CLK, early 237.85, late 283.93
+   integration_sdc func ff clk: u_pcache.g_bank[0].g_coefficient[1].u_word.g_slice[0].slice_q[17]$_DFF_P_/CLK, early 150.95, late 178.90
+   integration_sdc shift ff clk: u_settings.stat_data[33]$_DFFE_PP_/CLK, early 150.07, late 173.41
+   integration_sdc func ff hclk: u_ahb.copy_conflicts[28]$_SDFFE_PP0P_/CLK, early 32.66, late 38.68
+
+The commands are those of the hand-resolved files. The run used another copy
+of the same route_04 database, and each corner was timed in a session of its
+own with the views' SPEF. The generated files had the 5% derate added, as
+before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack on the copy
+     - Flow constraints
+     - Generated constraints
+   * - func, setup at SS
+     - +4.18 ps
+     - +4.18 ps
+   * - func, hold at SS
+     - +1.85 ps
+     - -70.69 ps
+   * - func, hold at FF
+     - -4.04 ps
+     - -4.04 ps
+   * - shift, setup at SS
+     - +4887.97 ps
+     - +4887.97 ps
+   * - shift, hold at SS
+     - +25.58 ps
+     - -62.14 ps
+   * - shift, hold at FF
+     - +7.96 ps
+     - +7.96 ps
+
+Setup at SS and hold at FF agree at every port within 0.005 ps. Hold at SS
+does not, and stays a miss. With the FF ``-min`` delays, every input loses
+and every output gains the difference of the SS and FF early latencies
+(86.90 ps on ``clk`` in func, 87.71 ps in shift, 20.85 ps on ``hclk``). The
+worst cases are ``scan_in`` in func and ``cw_valid`` in shift. A file with
+the ``-min`` delays resolved at SS instead gives +1.85 and +25.57 ps, with
+every port within 0.004 ps. A top that checks hold at SS therefore needs
+``-min`` delays from the SS latencies, which one file per mode can't carry.
+Setup at FF was not compared, since the ``-max`` delays are for SS. The
+memory paths rest on typical views, so these slacks are estimates.
+
+The generator stops on a damaged input. A flow constraint that it does not
+handle, a port delay with an extra option, another latency procedure, flow
+constraints without a global derate, a missing FF record, a record from
+another database and a record without ``hclk`` each failed the run. A
+database without a clock tree was not tried. Read in OpenSTA with the netlist
+view, the generated files give no warning, and ``check_setup`` reports the
+same 12,824 unconstrained endpoints in the shift mode as before.
