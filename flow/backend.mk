@@ -80,25 +80,16 @@ $(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FLOW_BUILD)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# stand-alone constraints with the tree's latencies written in, since the
-# flow's own take them from the sign-off command's procedures at run time.
-# Each mode and corner is measured in a session of its own, one at a time,
-# and the join takes setup from SS and hold from FF
-SDC_LATENCIES := $(foreach mode,func shift,$(foreach corner,ss ff,$(FLOW_BUILD)/7_latency_$(mode)_$(corner).dict))
-
-$(SDC_LATENCIES) &: $(FLOW_BUILD)/6_final.odb $(VIEWS_DIR)/$(DESIGN_TOP)_ss.spef $(VIEWS_DIR)/$(DESIGN_TOP)_ff.spef \
-  $(call stamp,sdc) $(FLOW_LIBS)
+# stand-alone constraints that name the reference registers which the flow's
+# own constraints pick through the sign-off command's procedures at run time.
+# One session a mode at SS, after the FF views, so that one runs at a time
+$(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc &: $(FLOW_BUILD)/6_final.odb $(VIEWS_DIR)/$(DESIGN_TOP)_ss.spef \
+  $(call stamp,sdc) $(FLOW_LIBS) | $(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib
 	@mkdir -p $(FLOW_BUILD)/logs
 	for mode in func shift; do \
-	  for corner in ss ff; do \
-	    SDC_MODE=$$mode SDC_STEP=$$corner VIEWS_DIR=$(VIEWS_DIR) \
-	      $(BACKEND_RUN) -log $(FLOW_BUILD)/logs/7_sdc_$${mode}_$$corner.log flow/integration_sdc.tcl || exit 1; \
-	  done; \
+	  SDC_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) \
+	    $(BACKEND_RUN) -log $(FLOW_BUILD)/logs/7_sdc_$$mode.log flow/integration_sdc.tcl || exit 1; \
 	done
-
-$(VIEWS_DIR)/%.sdc: $(SDC_LATENCIES) $(call stamp,sdc)
-	SDC_MODE=$* SDC_STEP=join VIEWS_DIR=$(VIEWS_DIR) FLOW_BUILD=$(FLOW_BUILD) \
-	  $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_BUILD)/logs/7_sdc_$*.log flow/integration_sdc.tcl
 
 # every view read back once, each corner in a session of its own; the kit's
 # liberty gives STA-1212 on a few cells, every other warning fails

@@ -1,91 +1,24 @@
 source flow/settings.tcl
 
 set mode $::env(SDC_MODE)
-set step $::env(SDC_STEP)
 set views_dir $::env(VIEWS_DIR)
 set flow_sdc constraints/$mode.sdc
 set database $build_dir/6_final.odb
+set sdc_file $views_dir/$mode.sdc
+file delete -force $sdc_file
 
-proc latency_file {corner} {
-  return $::build_dir/7_latency_${::mode}_$corner.dict
+# the flow's constraints as sign-off reads them at SS, global derate included
+set_thread_count $threads
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty $lib
 }
-
-# latency of a rising edge at a register clock pin, in the session's time unit
-proc clock_arrival {pin clock side} {
-  set edge_time [[sta::find_clock $clock] time rise]
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  set paths [$vertex path_iterator rise $side]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_clock] && $path_clock eq $clock} {
-      lappend times [expr {[$path arrival] - $edge_time}]
-    }
-  }
-  $paths finish
-  if {![llength $times]} {
-    error "no propagated $clock edge reaches [get_full_name $pin]"
-  }
-  return [sta::time_sta_ui [tcl::mathfunc::$side {*}$times]]
-}
-
-if {$step in {ss ff}} {
-  set_thread_count $threads
-
-  # one corner a session: with both loaded, OpenSTA mixes the clock latencies
-  # of the two corners
-  set libs [expr {$step eq "ss" ? $slow_libs : $fast_libs}]
-  foreach lib [concat $libs $macro_libs] {
-    read_liberty $lib
-  }
-  read_db $database
-  set top [[ord::get_db_block] getName]
-  set spef $views_dir/${top}_$step.spef
-  read_spef $spef
-
-  # the flow's constraints as sign-off reads them, global derate included
-  set ::clock_tree_built 1
-  read_sdc $flow_sdc
-  set_propagated_clock [all_clocks]
-
-  # register nearest the mean latency of each clock
-  set record [dict create database $database mtime [file mtime $database] spef $spef corner $step]
-  foreach clock [all_clocks] {
-    set name [get_property $clock name]
-    set words [at_mean_arrival $name]
-    if {[lsearch -exact $words -reference_pin] < 0} {
-      error "$name has no register nearest the mean latency, the database has no clock tree"
-    }
-    set pin [lindex $words end]
-    dict set record clocks $name [dict create pin [get_full_name $pin] \
-      early [clock_arrival $pin $name min] late [clock_arrival $pin $name max]]
-    puts [format "integration_sdc %s %s %s: %s, early %.2f, late %.2f" $mode $step $name [get_full_name $pin] \
-      [dict get $record clocks $name early] [dict get $record clocks $name late]]
-  }
-  set channel [open [latency_file $step] w]
-  puts $channel $record
-  close $channel
-  exit
-}
-
-if {$step ne "join"} {
-  error "SDC_STEP must be ss, ff or join, not $step"
-}
-
-# latencies of both corners, from one database
-foreach corner {ss ff} {
-  set channel [open [latency_file $corner]]
-  set latency($corner) [read $channel]
-  close $channel
-  if {[dict get $latency($corner) database] ne $database || [dict get $latency($corner) mtime] != [file mtime $database]} {
-    error "[latency_file $corner] was measured on another database than $database"
-  }
-}
-
-proc delay_text {value} {
-  set text [string trimright [string trimright [format %.2f $value] 0] .]
-  return [expr {$text eq "-0" ? "0" : $text}]
-}
+read_db $database
+set top [[ord::get_db_block] getName]
+set spef $views_dir/${top}_ss.spef
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
 
 # the flow's constraints, one line at a time; anything not understood stops
 set channel [open $flow_sdc]
@@ -94,13 +27,6 @@ close $channel
 
 set objects {}
 set edges {}
-set max_delay_ends {}
-foreach line $lines {
-  if {[regexp {^set_max_delay\M.*-to (\[get_ports [^]]+\])} $line -> ports]} {
-    lappend max_delay_ends $ports
-  }
-}
-
 set blocks {}
 set block {}
 set commands 0
@@ -115,7 +41,7 @@ foreach line [concat $lines {""}] {
     if {$dropped_derate} {
       lappend blocks [list "# on-chip variation" \
         "# the flow's global derate (early [dict get $global_derate early], late [dict get $global_derate late]) is left to the top, which" \
-        "# applies its own. The latencies written in were measured with it"]
+        "# applies its own"]
     }
     set block {}
     set commands 0
@@ -134,8 +60,35 @@ foreach line [concat $lines {""}] {
   if {[regexp {^source \S+/sdc\.tcl$} $line]} {
     continue
   }
+
+  # the reference register is the one the flow's constraints picked when
+  # read above. An FF session can pick another register near the mean, and
+  # the file can name only one, so the SS pick is written and the port slacks
+  # at FF move by the difference of the two arrivals
   if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> name clock]} {
-    dict set edges $name $clock
+    if {[dict exists $edges $name]} {
+      error "$flow_sdc: $name is set twice from at_mean_arrival, which is not handled"
+    }
+    if {![info exists ::$name]} {
+      error "$flow_sdc: reading the constraints left no variable $name"
+    }
+    set words [set ::$name]
+    if {[llength $words] != 4 || [lindex $words 0] ne "-clock" || [lindex $words 1] ne $clock
+        || [lindex $words 2] ne "-reference_pin"} {
+      error "$flow_sdc: at_mean_arrival $clock gave '$words' without a reference pin, so no register has a propagated $clock arrival"
+    }
+    set pin [lindex $words 3]
+    set pin_name [get_full_name $pin]
+    if {[regexp {[{}\\]} $pin_name]} {
+      error "$flow_sdc: reference pin $pin_name can't be written in braces"
+    }
+    set reference "\[get_pins {$pin_name}\]"
+    set found [subst $reference]
+    if {[llength $found] != 1 || [get_full_name [lindex $found 0]] ne $pin_name} {
+      error "$flow_sdc: $reference does not find exactly $pin_name"
+    }
+    dict set edges $name "-clock $clock -reference_pin $reference"
+    puts "integration_sdc $mode $clock: $pin_name"
     continue
   }
   if {[regexp {^set (\w+) (\[get_(ports|pins|cells|lib_cells|clocks|nets) [^][$]+\])$} $line -> name value]} {
@@ -153,38 +106,14 @@ foreach line [concat $lines {""}] {
     continue
   }
 
-  if {[regexp {^(set_input_delay|set_output_delay) \{\*\}\$(\w+)(?: (-max|-min))? (\S+) (\[[^][$]+\])$} $line -> command name side budget ports]} {
+  if {[regexp {^(set_input_delay|set_output_delay) \{\*\}\$(\w+)((?: -max| -min)?) (\S+) (\[[^][$]+\])$} $line -> command name side budget ports]} {
     if {![dict exists $edges $name]} {
       error "$flow_sdc: $name is not set from at_mean_arrival: $line"
     }
     if {![string is double -strict $budget]} {
       error "$flow_sdc: port delay not handled: $line"
     }
-    set clock [dict get $edges $name]
-    foreach corner {ss ff} {
-      if {![dict exists $latency($corner) clocks $clock]} {
-        error "[latency_file $corner] has no latency of $clock"
-      }
-    }
-    set sides [expr {$side eq "" ? {-max -min} : $side}]
-
-    # a -max delay counts from the reference register's late latency at SS and
-    # a -min delay from its early one at FF
-    foreach side $sides {
-      if {$side eq "-max"} {
-        set offset [dict get $latency(ss) clocks $clock late]
-      } else {
-        set offset [dict get $latency(ff) clocks $clock early]
-      }
-      if {$command eq "set_output_delay"} {
-        if {$side eq "-max" && $ports in $max_delay_ends} {
-          set offset 0
-        } else {
-          set offset [expr {-$offset}]
-        }
-      }
-      lappend block "$command -clock $clock $side [delay_text [expr {$budget + $offset}]] $ports"
-    }
+    lappend block "$command [dict get $edges $name]$side $budget $ports"
     incr commands
     continue
   }
@@ -202,7 +131,7 @@ foreach line [concat $lines {""}] {
   incr commands
 }
 
-# the port delays assume the tree's own latency
+# a reference pin counts from the tree's own latency
 if {![regexp {\nset_propagated_clock } "\n[join $lines \n]"]} {
   set place {}
   for {set index 0} {$index < [llength $blocks]} {incr index} {
@@ -226,25 +155,16 @@ if {![dict size $edges]} {
 }
 
 file mkdir $views_dir
-set channel [open $views_dir/$mode.sdc w]
+set channel [open $sdc_file w]
 puts $channel "# generated by flow/integration_sdc.tcl from the routed database $database, must not be edited"
 puts $channel ""
-puts $channel "# port delays have the latency of the register nearest the mean tree latency"
-puts $channel "# written in, measured in the $mode mode with the flow's derate and the"
-puts $channel "# parasitics of [file tail [dict get $latency(ss) spef]] and [file tail [dict get $latency(ff) spef]]. A -max delay takes that"
-puts $channel "# register's late latency at SS and a -min delay its early latency at FF, so"
-puts $channel "# setup is timed at SS and hold at FF. Hold at SS from this file is"
-puts $channel "# pessimistic at the inputs and optimistic at the outputs by the difference"
-puts $channel "# of the two early latencies. An output under set_max_delay keeps its bare"
-puts $channel "# -max budget, since OpenSTA leaves the reference register out there"
-dict for {clock values} [dict get $latency(ss) clocks] {
-  set fast [dict get $latency(ff) clocks $clock]
-  puts $channel [format "#   %-5s SS %s, early %.2f, late %.2f" $clock [dict get $values pin] [dict get $values early] [dict get $values late]]
-  puts $channel [format "#   %-5s FF %s, early %.2f, late %.2f" $clock [dict get $fast pin] [dict get $fast early] [dict get $fast late]]
-}
+puts $channel "# port delays count from the clock arrival at the register clock pin that"
+puts $channel "# lies nearest the mean arrival of its clock, picked in the $mode mode at SS"
+puts $channel "# with the parasitics of [file tail $spef]. The timer takes that pin's own"
+puts $channel "# arrival at every corner, so the names hold for this layout only"
 foreach block $blocks {
   puts $channel ""
   puts $channel [join $block "\n"]
 }
 close $channel
-puts "integration_sdc $mode: wrote $views_dir/$mode.sdc"
+puts "integration_sdc $mode: wrote $sdc_file"

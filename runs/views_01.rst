@@ -149,24 +149,36 @@ Not checked
 Generated constraints
 ---------------------
 
-The hand-resolved constraints were 35 ps off at FF and held for one layout
-only. ``make views`` now writes both files with ``flow/integration_sdc.tcl``
-from the routed database and the SPEF of the views. It reads the flow's
-constraints once per mode and corner, each in a session of its own, and
-records the register nearest the mean latency of each clock and that
-register's early and late latency. A last step writes every ``-max`` port
-delay with the SS late latency and every ``-min`` delay with the FF early
-latency. The FF sessions pick other registers than the SS ones::
+``make views`` writes both files with ``flow/integration_sdc.tcl`` from the
+routed database. A first version wrote the tree latencies in as numbers, the
+``-max`` delays from the SS latency and the ``-min`` delays from the FF
+latency. It matched setup at SS and hold at FF, but hold at SS came out
+72.54 ps worse than the flow's in func and 87.72 ps worse in shift, since one
+latency can't hold at both corners.
 
-   integration_sdc func ss clk: g_lane[0].u_lane.u_y.g_hold[1].u_hold.g_slice[0].slice_q[0]$_DFF_P_/CLK, early 237.85, late 283.93
-   integration_sdc func ff clk: u_pcache.g_bank[0].g_coefficient[1].u_word.g_slice[0].slice_q[17]$_DFF_P_/CLK, early 150.95, late 178.90
-   integration_sdc shift ff clk: u_settings.stat_data[33]$_DFFE_PP_/CLK, early 150.07, late 173.41
-   integration_sdc func ff hclk: u_ahb.copy_conflicts[28]$_SDFFE_PP0P_/CLK, early 32.66, late 38.68
+The generator now reads the flow's constraints once per mode at SS with the
+views' SPEF, takes the register that ``at_mean_arrival`` picked for each
+clock, and writes its clock pin as ``-reference_pin`` in place of the
+procedure's result. The budgets stay as the flow has them, and the timer
+takes the pin's own arrival at each corner. The picks on the copy::
 
-The commands are those of the hand-resolved files. The run used another copy
-of the same route_04 database, and each corner was timed in a session of its
-own with the views' SPEF. The generated files had the 5% derate added, as
-before.
+   integration_sdc func clk: g_lane[0].u_lane.u_y.g_hold[1].u_hold.g_slice[0].slice_q[0]$_DFF_P_/CLK
+   integration_sdc func hclk: u_ahb.copy_conflicts[10]$_SDFFE_PP0P_/CLK
+   integration_sdc shift clk: u_write_skid.entry[1][66]$_DFFE_PP_/CLK
+   integration_sdc shift hclk: u_ahb.copy_conflicts[10]$_SDFFE_PP0P_/CLK
+
+An FF session of the flow's constraints picks other registers
+(``u_pcache.g_bank[0].g_coefficient[1].u_word.g_slice[0].slice_q[17]`` for
+``clk`` in func, ``u_settings.stat_data[33]`` in shift and
+``u_ahb.copy_conflicts[28]`` for ``hclk``). A file names one register, so
+the SS pick is written. At FF the SS pick's clock arrives earlier than the
+FF pick's, by 0.064 ps early and 0.917 ps late for ``clk`` in func, 0.938 and
+1.641 ps in shift, and 0.102 and 0.155 ps for ``hclk``.
+
+Each corner was then timed in a session of its own on the copy
+``build/sdcgen/interp`` of route_04 with the views' SPEF of that corner. The
+flow's files were read as sign-off reads them, and the generated ones with
+the 5% derate added, as a top would.
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +191,10 @@ before.
      - +4.18 ps
    * - func, hold at SS
      - +1.85 ps
-     - -70.69 ps
+     - +1.85 ps
+   * - func, setup at FF
+     - +140.95 ps
+     - +141.87 ps
    * - func, hold at FF
      - -4.04 ps
      - -4.04 ps
@@ -188,26 +203,32 @@ before.
      - +4887.97 ps
    * - shift, hold at SS
      - +25.58 ps
-     - -62.14 ps
+     - +25.58 ps
+   * - shift, setup at FF
+     - +4926.29 ps
+     - +4926.29 ps
    * - shift, hold at FF
      - +7.96 ps
-     - +7.96 ps
+     - +7.02 ps
 
-Setup at SS and hold at FF agree at every port within 0.005 ps. Hold at SS
-does not, and stays a miss. With the FF ``-min`` delays, every input loses
-and every output gains the difference of the SS and FF early latencies
-(86.90 ps on ``clk`` in func, 87.71 ps in shift, 20.85 ps on ``hclk``). The
-worst cases are ``scan_in`` in func and ``cw_valid`` in shift. A file with
-the ``-min`` delays resolved at SS instead gives +1.85 and +25.57 ps, with
-every port within 0.004 ps. A top that checks hold at SS therefore needs
-``-min`` delays from the SS latencies, which one file per mode can't carry.
-Setup at FF was not compared, since the ``-max`` delays are for SS. The
-memory paths rest on typical views, so these slacks are estimates.
+At SS every port has the same setup and hold slack in both files, to
+0.001 ps. At FF each port differs by exactly the arrival difference above,
+so the inputs lose that much hold and gain setup and the outputs do the
+reverse. The two worst slacks that move are ports (``cw_valid`` setup in
+func and ``cw_data`` hold in shift). The func hold miss at FF is on internal
+scan links and is the same in both. The memory paths rest on typical views,
+so these slacks are estimates.
 
-The generator stops on a damaged input. A flow constraint that it does not
-handle, a port delay with an extra option, another latency procedure, flow
-constraints without a global derate, a missing FF record, a record from
-another database and a record without ``hclk`` each failed the run. A
-database without a clock tree was not tried. Read in OpenSTA with the netlist
-view, the generated files give no warning, and ``check_setup`` reports the
-same 12,824 unconstrained endpoints in the shift mode as before.
+Read in OpenSTA with the netlist view and the kit's SS Liberty, the
+generated files give no warning, every ``get_pins`` of a reference register
+finds one pin, and ``check_setup`` reports nothing in func and the same
+12,824 unconstrained endpoints in shift as the flow's shift constraints.
+
+The generator stops on a damaged input and then leaves no file. A continued
+line, a port delay with an extra option, an unknown command, a procedure
+variable set twice, flow constraints without a global derate, a clock that
+reaches no register (``at_mean_arrival`` then gives no reference pin) and a
+missing SS SPEF each failed the run, and so did a session in which
+``get_pins`` was redefined to find nothing. A register name with a brace or
+backslash was not tried. The sign-off command was not run on the generated
+files, and they were not read in a chip top.
