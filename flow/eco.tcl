@@ -39,12 +39,18 @@ proc scene_summary {label} {
     puts [format "%s %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $label $corner \
       $setup [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
       $hold [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
-    if {$setup < 0 || $hold < 0} {
+    if {$setup < $::setup_margin || $hold < 0} {
       set violated 1
     }
   }
   return $violated
 }
+
+# sign-off picks the reference register of the port budgets one corner at
+# a time, and at SS its pick arrived 10 ps after the one that this session
+# picks with both corners loaded (cw_valid, run route_05). The second round
+# therefore repairs setup with 15 ps to spare, which touched five endpoints
+set setup_margin [dict get {1 0 2 15} $round]
 
 # parasitics extracted by the route stage, one rule set for both corners;
 # extracting here would drop the router's patches before the reroute
@@ -130,10 +136,8 @@ puts "eco: [dict size $wide_nets] wide nets split by [format %d $split_buffers] 
 # slew reads 0.1 ns; the margin keeps the repaired ones clear of the limit
 repair_design -slew_margin 15 -cap_margin 15 -verbose
 
-repair_timing -setup -verbose
-# the second round's few buffers keep a wider margin, since its reroute
-# took 6 ps from a scan link repaired with 5
-repair_timing -hold -hold_margin [dict get {1 5 2 10} $round] -verbose
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin 5 -verbose
 
 # endpoints that the repair left behind get a delay cell at their own pin
 set inserted 0
