@@ -316,15 +316,75 @@ its ready outputs low, and the fabric sends CONFIG again. In the ``func``
 mode the crossings are timed by ``set_max_delay -ignore_clock_latency`` with
 ``set_false_path -hold``.
 
+Clock tree
+----------
+
+``clk`` is spread by an H-tree of BUFx12f cells, routed on M4 to M7, whose
+leaves drive the clock gates and the ungated flops. Each gate drives its
+registers directly and is sized for a slew of 50 ps at SS at its registers.
+A gate whose registers lie too far apart for that is cloned, and the clone
+takes the leaf nearest its registers. ``hclk`` has a small tree of its own.
+
+The tree builder stops at the gates, and a gate's delay follows its load, so
+the gated branches are balanced after the tree is built. Every gate and
+every group of ungated flops whose registers are reached more than 10 ps
+before the latest group at SS gets a BUFx2 at its input, round by round,
+until every group lies within about 10 ps of the latest. No register clock
+is offset to borrow time, in the tree stage or in the ECO.
+
+The memory gates sit on two branches of their own, one for the six cache
+memories and one for the two clocks of the pixel buffer, each rooted on the
+clock port's net, so that they are early by the levels of the tree that
+they skip. Each memory's clock must lead the registers that feed its inputs
+by 20 to 40 ps at FF. The lead covers part of the memories' hold
+requirement, about 55 ps with the 10% derate on their typical view, so that
+few delay cells are needed at their inputs. A BUFx2 in front of a branch
+root or a gate takes off any lead over 40 ps.
+
+The register skew of each clock must stay within 40 ps at SS and at FF.
+Skew is the spread, over every register clock pin of the clock, of the
+arrival taken midway between the early and the late arrival, which leaves
+out the 5% derate that timing applies on top. Hold sets the target:
+
+.. list-table:: Hold of one scan flop driving the next directly, at FF
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - clock to output of SDFHx1, early derate
+     - 27
+   * - hold time of the scan input
+     - -5
+   * - hold uncertainty
+     - -8
+   * - left for a later capture clock
+     - 14
+
+Inside one clock net the arrivals lie within about 10 ps and the derate
+acts on no path that the two flops do not share, so the scan chains are
+stitched again after the tree to join flops of one clock net. Between
+groups the derate on the tree below their common buffer takes about 8 ps
+more, so every short path between groups needs delay, one delay cell for
+each 15 ps or so of skew. A skew of 40 ps is what the BUFx2 steps of the
+balancing reach, and with it hold repair stays near the 2,000 delay cells
+that the size estimate allows (see the clock tree's run record). The
+project's clock report in ``make signoff`` measures insertion delay and
+skew of each clock at SS and FF from the routed database and fails above
+the target.
+
 Scan and test
 -------------
 
 Every flop is a scan flop (``SDFHx1``, whose output is inverting), stitched
 by location into eight chains whose lengths differ by at most 2%. Each clock
 gate's test enable is ``scan_en``. The ``hclk`` flops head one chain, and a
-lockup latch separates them from its ``clk`` flops. No chain ends on a
-synchronizer's first stage. Scan is inserted by the project's own odb
-script after floorplan and stitched after global placement.
+lockup latch separates them from its ``clk`` flops, the only link between
+the clocks. No chain ends on a synchronizer's first stage. Scan is inserted
+by the project's own odb script after floorplan and stitched by location
+after global placement. After the clock tree the chains are stitched again
+with the flops of each clock net kept together, so that a link joins flops
+of one gate or one leaf, and a chain leaves a clock net only where it moves
+on to the next net or ends. The lengths stay within one flop of each other.
 
 Floorplan
 ---------
@@ -392,6 +452,19 @@ analysed at the sustained workload's power, with 3.0 mW for each
 points on the M9 straps at a 50 um pitch in each direction for each rail,
 which stand for the vias from the chip's grid above. The drop must stay
 within 3% of the supply on each rail.
+
+Decap cells (DECAPx4 to DECAPx10) are placed before global routing where
+switching is densest: instance power at SS with the default activity is
+summed in bins of 10 um, and the densest bins that together draw three
+quarters of the standard cells' power, with every bin that holds a clock
+gate, take decaps in the middle of their free gaps, two sites clear of the
+cells on either side and in 40% of each gap. Plain fillers fill the rows
+after routing, since decaps added over finished wiring can break M1
+spacing to it. In run route_05 this gave 3,941 decap cells of 919 um2 in
+all: 323 um2 among the lanes, 216 um2 in the perspective unit, 131 um2 in
+the parameter cache and its memory channels, and 249 um2 in the front end,
+the tags, the skid buffers, the result pipe and the settings. The static
+drop analysis does not count the decaps.
 
 Threshold voltages
 ------------------
