@@ -32,6 +32,29 @@ proc scan_follow {net chain} {
   return {}
 }
 
+# the pin to move when scan_out[k] gets a new last flop: the port itself,
+# or the input of the port buffers as far back as their nets carry nothing
+# else. A buffer whose input net has other loads is cut at its input, so
+# that those loads keep their driver
+proc scan_out_pin {chain} {
+  set port [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
+  set pin $port
+  set net [$port getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set pin [[$driver getInst] findITerm A]
+    set net [$pin getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+      break
+    }
+  }
+  return $pin
+}
+
 # chain k: the net on its first scan input, its members, and the pin that
 # takes its last output
 proc scan_chain {chain} {
@@ -47,7 +70,7 @@ proc scan_chain {chain} {
     }
     lassign $found kind object at
     if {$kind eq "port"} {
-      return [list $start $members $at]
+      return [list $start $members [scan_out_pin $chain]]
     }
     if {$start eq ""} {
       set start $at
