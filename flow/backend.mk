@@ -49,10 +49,10 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(call stamp,eco)
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_eco.odb $(call stamp,eco)
 	ECO_ROUND=2 $(BACKEND_RUN) -log $(FLOW_BUILD)/logs/5_4_eco.log flow/eco.tcl
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_4_eco.odb $(call stamp,finish)
+# the DEF and netlist come from the same session; as targets of their own
+# without a recipe, make kept their old dates and left a stale GDS
+$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(FLOW_BUILD)/5_4_eco.odb $(call stamp,finish)
 	$(BACKEND_RUN) -log $(FLOW_BUILD)/logs/6_finish.log flow/finish.tcl
-
-$(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb
 
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def $(call stamp,gds)
 	$(KLAYOUT) -zz -rd design=$(DESIGN_TOP) -rd in_def=$< -rd out_gds=$@ \

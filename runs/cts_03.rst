@@ -71,6 +71,9 @@ unaffected.
 
 The balancing buffers and the later gates add about 30 ps of insertion
 delay at SS, which the 5% derate turns into about 3 ps more on port paths.
-The stage ran from the placement of run route_04, whose inputs are
-unchanged, in the clean checkout of run route_05. The routed skew and the
-hold figures of sign-off are in that run's record.
+The stage ran in the clean checkouts of runs route_05 and route_06, from
+the same placement as run route_04, whose inputs are unchanged. In run
+route_06 the restitch moves scan_out's pin only past port buffers whose
+nets carry nothing else (run route_05); the figures above are the same in
+both runs. The routed skew and the hold figures of sign-off are in the run
+records of route_05 and route_06.

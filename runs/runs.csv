@@ -17,3 +17,6 @@ route_02,sign-off,2,57313,58840,7061,243.648 x 152.280,53.7,-10.1,-20.1,-177.1,0
 route_03,sign-off,2,57313,59617,7061,243.648 x 152.280,53.7,-1.0,-1.0,-12.8,0,0,16598,route_03.rst
 route_04,sign-off,2,57313,59656,7061,243.648 x 152.280,53.7,4.2,0,-4.0,0,0,16601,route_04.rst
 freeze_01,rtl freeze,2,57320,55247,7061,243.648 x 152.280,53.7,,,,,,,freeze_01.rst
+cts_03,cts,2,,,7061,243.648 x 152.280,,0.7,0,9.8,,,16595,cts_03.rst
+grt_03,global route,2,,,7061,243.648 x 152.280,,-18.0,-76.5,10.0,0,,16622,route_06.rst
+route_05,sign-off,2,57313,,7061,243.648 x 152.280,53.7,-1.3,-1.3,,0,,16625,route_05.rst
