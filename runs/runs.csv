@@ -20,3 +20,4 @@ freeze_01,rtl freeze,2,57320,55247,7061,243.648 x 152.280,53.7,,,,,,,freeze_01.r
 cts_03,cts,2,,,7061,243.648 x 152.280,,0.7,0,9.8,,,16595,cts_03.rst
 grt_03,global route,2,,,7061,243.648 x 152.280,,-18.0,-76.5,10.0,0,,16622,route_06.rst
 route_05,sign-off,2,57313,,7061,243.648 x 152.280,53.7,-1.3,-1.3,,0,,16625,route_05.rst
+route_06,sign-off,2,57313,58381,7061,243.648 x 152.280,53.7,6.4,0,5.1,0,0,16625,route_06.rst

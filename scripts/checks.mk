@@ -44,7 +44,7 @@ clock-report: $(CHECKS_DB) $(FLOW_LIBS)
 	done; \
 	skew=$$(sed -n 's/^clock_report: clk ss registers .* skew \([0-9.]*\) ps, derated.*$$/\1/p' $(CHECKS_DIR)/clock_ss.rpt); \
 	damaged=$(CHECKS_DIR)/clock_selftest/damaged.odb; \
-	REPORT_CORNER=ss REPORT_DB=$(CHECKS_DB) CLOCK_SKEW_TARGET_PS=0 CLOCK_DAMAGE_DB=$$damaged $(REPORT_RUN) scripts/clock_report.tcl \
+	REPORT_CORNER=ss REPORT_DB=$(CHECKS_DB) REPORT_DIR=$(CHECKS_DIR)/clock_selftest CLOCK_SKEW_TARGET_PS=0 CLOCK_DAMAGE_DB=$$damaged $(REPORT_RUN) scripts/clock_report.tcl \
 	  > $(CHECKS_DIR)/clock_selftest/damage.log 2>&1 && [ -n "$$skew" ] && \
 	REPORT_CORNER=ss CLOCK_SKEW_TARGET_PS=$$skew REPORT_DB=$$damaged REPORT_DIR=$(CHECKS_DIR)/clock_selftest \
 	  $(REPORT_RUN) scripts/clock_report.tcl > $(CHECKS_DIR)/clock_selftest/clock_ss.log 2>&1; \

@@ -9,48 +9,71 @@ and the Y slot p2 = j x dP2 + p1 in binary32. It is hardened flat on ASAP7 at
 1.125 GHz (889 ps) as the block `interp`, with `LANES` = 2, in an L-shaped
 outline with the sequencer in its northeast notch.
 
-![Routed block, run route_04](runs/route_04.png)
+Release 1.0 is commit a8ce0d7 (run route_06), and the block is signed off:
+`make signoff` in a clean checkout gave SIGNOFF PASS with every check of
+the sign-off command, in both modes at SS, TT and FF, and every own check
+passed.
 
-**Not signed off.** The RTL is frozen (run freeze_01) and the block has been
-through place, clock tree, routing, two ECO rounds, fill and GDS, and through
-the whole `signoff run` in both modes at SS, TT and FF. The last run gave
-SIGNOFF FAIL with 27 checks passed and one failed, slack: hold at FF misses
-by up to 4.0 ps at seven scan links, in both modes. Setup is met. The miss
-stands in `signoff/pending`.
+![Placed cells by unit, run route_06](runs/units_route_06.png)
+
+Placed cells of run route_06 by unit (`make picture`), with routing, power
+and fill hidden. The six parameter-cache memories line the north edge, the
+pixel buffer sits at the bend, and the legend fills the northeast notch kept
+for the sequencer. Clock-tree cells are only outlined.
 
 ## Targets and results
 
-Figures are from `make signoff SIGNOFF_FLAGS=--record` on the flow of
-commit 661e3e9 (run route_04, whose first ECO round's database was kept
-from run route_03, since that round is unchanged), unless a row says
-otherwise. Timing is sign-off's, on parasitics
-extracted from the routed layout, with 5% OCV. Figures that involve the
-memories (their paths, power and IR drop) rest on the typical-only SRAM
-views with a 10% derate and are estimates.
+Figures are from `make signoff SIGNOFF_FLAGS=--record` on commit a8ce0d7
+(run route_06) unless a row says otherwise. Timing is sign-off's, on
+parasitics extracted from the routed layout, with 5% OCV. Figures that
+involve the memories (their paths, power and IR drop) rest on the
+typical-only SRAM views with a 10% derate and are estimates.
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| compute clock, setup at SS | 889 ps, slack not negative | WNS +4.2 ps | route_04 |
-| hold at SS and FF | slack not negative | SS +1.8 ps; FF -4.0 ps at 7 scan links, open | route_04 |
-| scan shift at 100 MHz | slack not negative | setup +4.89 ns; hold +1.8 ps at SS, -4.0 ps at FF, open | route_04 |
-| stall to every clock-gate enable | met in the cycle it arrives | met (part of setup at SS) | route_04 |
-| latency, issue to Y write | at most 17 cycles | 14 | route_04, bench `workload` |
-| cycles per 64-pixel wave of eight components | 256 | 256 | route_04, bench `workload` |
-| placed cells | about 52,000 | 59,656 with the tree, repair and taps (55,247 after placement, 57,313 synthesized) | route_04 |
-| utilization of the L | 54% | 53.7% after placement | route_03 placement |
-| outline | 1.6:1 box, 40% notch | 243.648 x 152.280 um, notch 97.416 x 61.020 um | freeze_01 |
-| scan chains | eight, within 2% | 882 to 883 flops, spread 0.11% | route_04 |
-| SLVT share | at most 32% | 0% (LVT only) | route_04 |
-| signal layers | M1 to M7, M8 and M9 for power | met | route_04 |
-| static IR drop | at most 3% per rail | 2.70% (18.9 mV), estimate | route_04 |
-| power on the sustained workload | none stated | 50.8 mW, of which 23.0 mW memories, estimate | route_04 |
-| clock slew at registers, TT | at most 60 ps (sign-off) | 57.6 ps | route_04 |
-| DRC, LVS | clean | 0 markers judged, LVS passed | route_04 |
+| compute clock, setup at SS | 889 ps, slack not negative | +6.4 ps | route_06 |
+| hold at SS and FF, `func` and `shift` | slack not negative | SS +18.3 ps, FF +5.1 ps | route_06 |
+| scan shift at 100 MHz | slack not negative | setup +4.89 ns, hold as above | route_06 |
+| stall to every clock-gate enable, SS | met in the cycle it arrives | +258.7 ps to 431 register gates, +224.3 ps to the 8 memory gates | route_06, stall report |
+| register skew of `clk` (specification, 40 ps) | at most 40 ps at SS and FF | 37.4 ps at SS, 20.7 ps at FF | route_06, clock report |
+| memory clock lead over input registers at FF | 20 to 40 ps (specification) | 26.6 to 42.7 ps, two memories 2.7 ps over | route_06, query |
+| latency, issue to Y write | at most 17 cycles | 14 | route_06, bench `workload` |
+| cycles per 64-pixel wave of eight components | 256 | 256 | route_06, bench `workload` |
+| throughput | one pixel-component per lane per cycle | 1.000, 4.50 x 10^9 lane writes a second | bench_03 |
+| placed cells | about 52,000 | 58,381 with tree, repair and taps (55,247 after placement); 3,941 decap cells besides | route_06 |
+| utilization of the L | 54% | 53.7% after placement | route_06 |
+| die area (outline frozen with the RTL) | at most 37,102.8 um2 | 37,102.7 um2, 243.648 x 152.280 um with a 97.416 x 61.020 um notch | route_06 |
+| scan chains | eight, within 2% | 882 to 883 flops, spread 0.11% | route_06 |
+| SLVT share | at most 32% | 0% (LVT only) | route_06 |
+| signal layers | M1 to M7, M8 and M9 for power | met | route_06 |
+| static IR drop | at most 3% per rail | 2.73% (19.1 mV), estimate | route_06 |
+| power on the sustained workload | none stated | 50.7 mW, of which 23.0 mW memories and 6.1 mW clock, estimate | route_06 |
+| clock slew at registers, TT | at most 60 ps (sign-off) | 55.4 ps | route_06 |
+| clock skew, port skew (sign-off) | within sign-off's bars | 28.5 ps, 9.8 ps | route_06 |
+| DRC, LVS | clean | 0 markers judged, LVS passed | route_06 |
+
+## Hand-off
+
+`make views` builds the views from the routed database into `build/views/`,
+and `make views-check` reads each back in OpenROAD. `doc/integration.rst`
+says what each holds.
+
+| View | File | Make target |
+|---|---|---|
+| layout | `interp.gds` | `make views` (from `make gds`) |
+| abstract, the L on the OVERLAP layer | `interp.lef` | `make views` |
+| timing at SS and at FF, one session each | `interp_ss.lib`, `interp_ff.lib` | `make views` |
+| netlist | `interp.v` | `make views` |
+| parasitics | `interp_ss.spef`, `interp_ff.spef` | `make views` |
+| stand-alone constraints | `func.sdc`, `shift.sdc` | `make views` |
+| specification, interface, integration notes | `doc/` | |
+| reference model | `model/` | |
 
 ## Closed and open
 
 Closed:
-- Specification, interface, arithmetic and review documents (`doc/`).
+- Specification, interface, arithmetic, review and integration documents
+  (`doc/`), with the clock tree, its skew target and the decap placement.
 - Reference model (`model/`), 132 tests; reciprocal checked over all 2^23
   fractions (within 0.567 ulp).
 - Murphi models of the buffer ownership rules (`make model`, outside CI).
@@ -59,30 +82,33 @@ Closed:
   and 99.3% of branches; the mutant check catches 28 of 30 and 20 of 20 in
   control logic.
 - Own RTL simulation at `LANES` 1 and 3 (`scripts/lanes_sim.sh`).
-- Constraints for the `func` and `shift` modes; sign-off's sdc, exceptions,
-  constrained and crossings checks pass.
-- Flow to GDS and the hand-off views (`make signoff`): equivalence, RTL
-  match, placement, routing, grid, IR drop, power, DRC, LVS, clocks and
-  electrical checks pass in run route_04.
-- Own checks in `make signoff`: four-state simulation on RTL and netlist,
-  scan shift through all eight chains, SLVT share, and the floorplan and
-  chain check; each fails on its damaged input.
+- Balanced clock tree: every gated branch and ungated group is brought to
+  one arrival, the chains are stitched again by clock net, and the ECO no
+  longer offsets clocks (runs cts_03, route_06).
+- Sign-off of the routed block: SIGNOFF PASS in run route_06.
+- Own checks in `make signoff`, each failing on its damaged input:
+  four-state simulation on RTL and netlist, scan shift through all eight
+  chains, SLVT share, register clock skew and insertion per clock, stall
+  slack, the LEF against the L, the pins and the GDS, the floorplan and
+  chain check, and the read-back of every view.
 
 Open:
-- Hold at FF of run route_04: -4.0 ps at seven scan links into lane 1's
-  alignment registers, in both modes, listed in `signoff/pending`. A third
-  ECO round or a hold margin that allows for the reroute was not run.
-- Memory clock lead: four cache macros lead their input registers by 11.6
-  to 12.6 ps at FF, under the plan's 20 to 40 ps; hold at their pins is met
-  at sign-off.
-- The gated clock branches are not balanced against each other (clock skew
-  80.8 ps), which costs the lane paths up to 60 ps of capture clock.
-- Two mutants survive: power-saving clock enables that no port shows
-  (run bench_02).
-- The perspective unit (14,373 cells with its skid buffer) and the cache
-  control (6,000 cells with its skid buffer) are over the requirements'
-  estimates of 8,500 and 3,000; the placed total lies 6% over 52,000, and
-  the final total, with the tree, repair buffers and taps, 15% over it.
+- The two dP1 cache memories lead their input registers by 42.3 and
+  42.7 ps at FF, over the specification's window of 20 to 40 ps (run
+  route_06). Their setup and hold are met at sign-off.
+- Two mutants survive: the pixel-buffer read clock enabled with no read,
+  and a perspective multiplier stage reloaded unchanged. A bench check on
+  the clock-gate enables was tried and is refused by sign-off's design
+  check, because a bench may not reach inside the design (run bench_03).
+- The perspective unit (13,478 placed cells with its skid buffer) and the
+  cache control (5,180) are over the requirements' estimates of 8,500 and
+  3,000, for the reasons in the specification's units section.
+- The Liberty views give `VDD` and `VSS` as plain input pins, and the
+  stand-alone constraints name internal register pins, so they serve the
+  netlist view and not the Liberty model (runs views_01).
+- No chip-level run exists: the abstract has not been placed beside a
+  sequencer, and the block's IR drop has not been combined with a chip
+  grid's.
 
 ## Building
 
@@ -96,9 +122,10 @@ which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 |---|---|
 | `make ci` | the test command: model tests, sign-off's lock, design, bench, mutant and coverage checks, the own simulations at `LANES` 1 and 3, the flow through placement, sign-off's early check and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/interp/` |
-| `make signoff` | every stage to GDS, the views, the routed picture, the own checks and the whole `signoff run` (about two hours on eight threads) |
+| `make signoff` | every stage to GDS, the views, the picture, the whole `signoff run` and then the own checks (about two hours on eight threads) |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/` |
-| `make checks` | four-state simulation, scan shift through every chain, SLVT share |
+| `make checks` | four-state simulation, scan shift through every chain, SLVT share, clock report, stall report, LEF check |
+| `make views-check` | reads every view back in OpenROAD, each corner in a session of its own |
 | `make model` | the Murphi models of the buffer ownership protocol |
 
 ## Documents
