@@ -96,8 +96,9 @@ Measured size
 ~~~~~~~~~~~~~
 
 At ``LANES`` = 2 the placement of run route_03, which runs route_04 and
-route_06 rebuilt from the same inputs, holds 55,247 standard cells against the estimate of 52,000 (taps, fillers
-and the seven memories not counted). The table was produced by
+route_06 rebuilt from the same inputs, holds 55,247 standard cells against
+the estimate of 52,000 (taps, fillers and the seven memories not counted).
+The table was produced by
 ``openroad -no_init -no_splash -exit scripts/unit_cells.tcl``, which reads
 the synthesized netlist, the synthesis report and the placed database of
 the build folder (``build/interp`` unless ``FLOW_BUILD`` names another).

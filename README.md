@@ -9,10 +9,12 @@ and the Y slot p2 = j x dP2 + p1 in binary32. It is hardened flat on ASAP7 at
 1.125 GHz (889 ps) as the block `interp`, with `LANES` = 2, in an L-shaped
 outline with the sequencer in its northeast notch.
 
-Release 1.0 is commit a8ce0d7 (run route_06), and the block is signed off:
-`make signoff` in a clean checkout gave SIGNOFF PASS with every check of
-the sign-off command, in both modes at SS, TT and FF, and every own check
-passed.
+**Release 1.0, signed off.** Its figures come from commit a8ce0d7 (run
+route_06). In a clean checkout `make signoff` gave SIGNOFF PASS, with every
+check of the sign-off command in both modes at SS, TT and FF, and every own
+check passed. `signoff run signoff/interp.toml --release` on the same build
+then gave SIGNOFF PASS with 28 checks passed. The commit that carries this
+README adds only documents and run records to a8ce0d7.
 
 ![Placed cells by unit, run route_06](runs/units_route_06.png)
 
