@@ -14,7 +14,8 @@ route_06). In a clean checkout `make signoff` gave SIGNOFF PASS, with every
 check of the sign-off command in both modes at SS, TT and FF, and every own
 check passed. `signoff run signoff/interp.toml --release` on the same build
 then gave SIGNOFF PASS with 28 checks passed. The commit that carries this
-README adds only documents and run records to a8ce0d7.
+README adds to a8ce0d7 only documents, run records and the clock report's
+self-test folder.
 
 ![Placed cells by unit, run route_06](runs/units_route_06.png)
 
