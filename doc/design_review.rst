@@ -115,7 +115,8 @@ First review
      - medium
      - Memory clock gates placed so the macro clock leads its input
        registers by 20 to 40 ps at FF; delay cells cover the rest.
-     - hold at FF and SS in the routed run and at sign-off
+     - hold at FF and SS at sign-off, and the lead measured on the routed
+       database (run route_06: 26.6 to 42.7 ps, two memories over)
    * - 14
      - ``ahb_readyout`` was low during the fabric reset, against AHB-Lite.
      - low
