@@ -28,32 +28,46 @@ vt-share: $(CHECKS_DB)
 	    echo "vt_share: selftest FAIL, a limit of 0% did not fail"; exit 1; \
 	  fi
 
-# register clock skew target in ps, from the specification's clocking section
+# register clock skew target and memory clock lead window in ps, from the
+# specification's clock tree section
 CLOCK_SKEW_TARGET_PS ?= 40
+MEMORY_LEAD_WINDOW_PS ?= 20 40
 REPORT_RUN = $(FLOW_ENV) $(OPENROAD) -no_init -no_splash -threads 4 -exit
+CLOCK_RUN = REPORT_DIR=$(CHECKS_DIR)/clock_selftest MEMORY_LEAD_WINDOW_PS="$(MEMORY_LEAD_WINDOW_PS)" $(REPORT_RUN) scripts/clock_report.tcl
 
-# the self-test puts six buffers in front of one flop's clock in a scratch
-# database, which must fail against the skew measured on the intact one
+# the self-tests work on scratch databases: six buffers in front of one
+# flop's clock must fail against the skew measured on the intact database,
+# and six in front of one memory's clock must fail the lead window at FF
 clock-report: $(CHECKS_DB) $(FLOW_LIBS)
 	@mkdir -p $(CHECKS_DIR)/clock_selftest
 	status=0; \
 	for corner in ss ff; do \
 	  REPORT_CORNER=$$corner REPORT_DB=$(CHECKS_DB) REPORT_DIR=$(CHECKS_DIR) CLOCK_SKEW_TARGET_PS=$(CLOCK_SKEW_TARGET_PS) \
-	    $(REPORT_RUN) scripts/clock_report.tcl > $(CHECKS_DIR)/clock_$$corner.log 2>&1 || status=1; \
+	    MEMORY_LEAD_WINDOW_PS="$(MEMORY_LEAD_WINDOW_PS)" $(REPORT_RUN) scripts/clock_report.tcl > $(CHECKS_DIR)/clock_$$corner.log 2>&1 || status=1; \
 	  grep "^clock_report" $(CHECKS_DIR)/clock_$$corner.log; \
 	done; \
 	skew=$$(sed -n 's/^clock_report: clk ss registers .* skew \([0-9.]*\) ps, derated.*$$/\1/p' $(CHECKS_DIR)/clock_ss.rpt); \
 	damaged=$(CHECKS_DIR)/clock_selftest/damaged.odb; \
-	REPORT_CORNER=ss REPORT_DB=$(CHECKS_DB) REPORT_DIR=$(CHECKS_DIR)/clock_selftest CLOCK_SKEW_TARGET_PS=0 CLOCK_DAMAGE_DB=$$damaged $(REPORT_RUN) scripts/clock_report.tcl \
-	  > $(CHECKS_DIR)/clock_selftest/damage.log 2>&1 && [ -n "$$skew" ] && \
-	REPORT_CORNER=ss CLOCK_SKEW_TARGET_PS=$$skew REPORT_DB=$$damaged REPORT_DIR=$(CHECKS_DIR)/clock_selftest \
-	  $(REPORT_RUN) scripts/clock_report.tcl > $(CHECKS_DIR)/clock_selftest/clock_ss.log 2>&1; \
+	REPORT_CORNER=ss REPORT_DB=$(CHECKS_DB) CLOCK_SKEW_TARGET_PS=0 CLOCK_DAMAGE=flop CLOCK_DAMAGE_DB=$$damaged $(CLOCK_RUN) \
+	  > $(CHECKS_DIR)/clock_selftest/damage_flop.log 2>&1 && [ -n "$$skew" ] && \
+	REPORT_CORNER=ss CLOCK_SKEW_TARGET_PS=$$skew REPORT_DB=$$damaged $(CLOCK_RUN) > $(CHECKS_DIR)/clock_selftest/clock_ss.log 2>&1; \
 	selftest=$$?; rm -f $$damaged; \
-	grep "^clock_report" $(CHECKS_DIR)/clock_selftest/damage.log $(CHECKS_DIR)/clock_selftest/clock_ss.log; \
+	grep "^clock_report" $(CHECKS_DIR)/clock_selftest/damage_flop.log $(CHECKS_DIR)/clock_selftest/clock_ss.log; \
 	if [ $$selftest -ne 0 ] && grep -q "^clock_report: FAIL, clk skew .* is above $$skew ps" $(CHECKS_DIR)/clock_selftest/clock_ss.log; then \
 	  echo "clock_report: selftest PASS, the delayed flop fails against $$skew ps"; \
 	else \
-	  echo "clock_report: selftest FAIL, the delayed flop did not fail on skew"; exit 1; \
+	  echo "clock_report: selftest FAIL, the delayed flop did not fail on skew"; status=1; \
+	fi; \
+	REPORT_CORNER=ff REPORT_DB=$(CHECKS_DB) CLOCK_SKEW_TARGET_PS=$(CLOCK_SKEW_TARGET_PS) CLOCK_DAMAGE=memory CLOCK_DAMAGE_DB=$$damaged $(CLOCK_RUN) \
+	  > $(CHECKS_DIR)/clock_selftest/damage_memory.log 2>&1 && \
+	REPORT_CORNER=ff CLOCK_SKEW_TARGET_PS=$(CLOCK_SKEW_TARGET_PS) REPORT_DB=$$damaged $(CLOCK_RUN) > $(CHECKS_DIR)/clock_selftest/clock_ff.log 2>&1; \
+	selftest=$$?; rm -f $$damaged; \
+	grep "^clock_report" $(CHECKS_DIR)/clock_selftest/damage_memory.log $(CHECKS_DIR)/clock_selftest/clock_ff.log; \
+	victim=$$(sed -n 's/^clock_report: damaged \(\S*\) with .*$$/\1/p' $(CHECKS_DIR)/clock_selftest/damage_memory.log); \
+	if [ $$selftest -ne 0 ] && [ -n "$$victim" ] && grep "^clock_report: FAIL, " $(CHECKS_DIR)/clock_selftest/clock_ff.log | grep -qF "at $$victim is outside"; then \
+	  echo "clock_report: selftest PASS, the delayed memory clock fails the lead window"; \
+	else \
+	  echo "clock_report: selftest FAIL, the delayed memory clock did not fail the lead window"; status=1; \
 	fi; \
 	exit $$status
 

@@ -23,6 +23,11 @@ if {$corner eq "ss"} {
 if {![string is double -strict $target]} {
   fail "CLOCK_SKEW_TARGET_PS must be a number, not '$target'"
 }
+set lead_window [expr {[info exists ::env(MEMORY_LEAD_WINDOW_PS)] ? $::env(MEMORY_LEAD_WINDOW_PS) : ""}]
+if {[llength $lead_window] != 2 || ![string is double -strict [lindex $lead_window 0]]
+    || ![string is double -strict [lindex $lead_window 1]]} {
+  fail "MEMORY_LEAD_WINDOW_PS must be two numbers, not '$lead_window'"
+}
 if {![file exists $database]} {
   fail "no database '$database' (REPORT_DB)"
 }
@@ -35,10 +40,18 @@ read_db $database
 set block [ord::get_db_block]
 
 # damage mode for the self-test: a chain of delay buffers in front of one
-# ungated flop, written to a scratch database
+# flop clocked from a tree buffer, or in front of one memory's clock,
+# written to a scratch database
 if {[info exists ::env(CLOCK_DAMAGE_DB)]} {
   set victim ""
   foreach inst [$block getInsts] {
+    if {$::env(CLOCK_DAMAGE) eq "memory"} {
+      if {[[$inst getMaster] isBlock] && [$inst findITerm clk] ne "NULL"} {
+        set victim "[$inst getName]/clk"
+        break
+      }
+      continue
+    }
     if {![string match SDF* [[$inst getMaster] getName]]} {
       continue
     }
@@ -49,24 +62,24 @@ if {[info exists ::env(CLOCK_DAMAGE_DB)]} {
     }
   }
   if {$victim eq ""} {
-    fail "damage: no flop clocked from a tree buffer"
+    fail "damage: no $::env(CLOCK_DAMAGE) clock pin to delay"
   }
-  set inst [$block findInst [string range $victim 0 end-4]]
+  set inst [$block findInst [file dirname $victim]]
   set location [lmap coordinate [$inst getLocation] {expr {double($coordinate) / [$block getDbUnitsPerMicron]}}]
   for {set count 0} {$count < 6} {incr count} {
     insert_buffer -load_pins [list [sta::find_pin $victim]] -buffer_cell BUFx2_ASAP7_75t_L -location $location \
       -buffer_name selftest_delay -net_name selftest_delay_net
   }
   write_db $::env(CLOCK_DAMAGE_DB)
-  puts "clock_report: damaged $victim with 6 BUFx2 cells, written to $::env(CLOCK_DAMAGE_DB)"
+  puts "clock_report: damaged [string map {\\ {}} $victim] with 6 BUFx2 cells, written to $::env(CLOCK_DAMAGE_DB)"
   exit 0
 }
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+source scripts/parasitics.tcl
+read_extracted_parasitics $checks_dir/clock_$corner.spef selftest_delay*
 sta::worst_slack_cmd max
 
 # early and late arrival of a rising clock at a pin, in ps, for each clock
@@ -187,6 +200,58 @@ foreach clock {clk hclk} {
     }
   }
 }
+# lead of each memory clock over the registers that feed the inputs it
+# samples, both taken midway between early and late arrival. The window
+# applies at FF, where the memories' hold binds
+set register_mid {}
+foreach entry [dict get $groups {clk registers}] {
+  lassign $entry label early late
+  dict set register_mid [file dirname $label] [expr {($early + $late) / 2}]
+}
+lassign $lead_window lead_low lead_high
+set memory_entries [expr {[dict exists $groups {clk memories}] ? [dict get $groups {clk memories}] : {}}]
+if {![llength $memory_entries]} {
+  lappend failures "clk reaches no memory clock pin"
+}
+foreach entry $memory_entries {
+  lassign $entry label early late
+  set memory_mid [expr {($early + $late) / 2}]
+  set inst_name [file dirname $label]
+  set clock_port [file tail $label]
+  set sampled {}
+  foreach arc_set [[[get_cells $inst_name] liberty_cell] timing_arc_sets] {
+    if {[$arc_set role] eq "setup" && [regsub {\[\d+\]$} [[$arc_set from] name] {}] eq $clock_port} {
+      dict set sampled [regsub {\[\d+\]$} [[$arc_set to] name] {}] 1
+    }
+  }
+  set data_pins {}
+  foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"] {
+    if {[dict exists $sampled [regsub {\[\d+\]$} [get_property $pin lib_pin_name] {}]]} {
+      lappend data_pins $pin
+    }
+  }
+  set leads {}
+  foreach start [get_fanin -to $data_pins -startpoints_only -only_cells] {
+    set register [get_full_name $start]
+    if {[dict exists $register_mid $register]} {
+      dict set leads $register [expr {[dict get $register_mid $register] - $memory_mid}]
+    }
+  }
+  if {![dict size $leads]} {
+    lappend failures "no register feeds $label"
+    continue
+  }
+  set values [dict values $leads]
+  set lead [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set line [format "clock_report: clk %s memory %s lead mean %.1f ps over %d registers, min %.1f max %.1f ps" \
+    $corner $label $lead [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  puts $line
+  puts $report $line
+  if {$corner eq "ff" && ($lead < $lead_low || $lead > $lead_high)} {
+    lappend failures [format "memory lead %.1f ps at %s is outside %s to %s ps at ff" $lead $label $lead_low $lead_high]
+  }
+}
+
 foreach pin $missing {
   puts $report "no arrival: $pin"
 }
@@ -200,4 +265,4 @@ report_clock_skew >> $checks_dir/clock_$corner.rpt
 if {[llength $failures]} {
   fail [join $failures "; "]
 }
-puts "clock_report: PASS, register skew within $target ps at $corner"
+puts "clock_report: PASS, register skew within $target ps at $corner[expr {$corner eq "ff" ? ", memory leads within $lead_low to $lead_high ps" : ""}]"

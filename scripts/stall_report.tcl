@@ -31,8 +31,8 @@ if {[$block findBTerm seq_stall] eq "NULL"} {
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+source scripts/parasitics.tcl
+read_extracted_parasitics $checks_dir/stall_ss.spef
 
 # endpoint classes: enables of the gates that clock registers, and memory
 # enables. The stall freezes a memory through the gate on its clock pin, so
