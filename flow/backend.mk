@@ -61,16 +61,21 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def $(call stamp,gds)
 	  -r flow/gds.py 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log; test $${PIPESTATUS[0]} -eq 0
 
 # hand-off views, each corner in its own session
-$(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib $(VIEWS_DIR)/$(DESIGN_TOP)_ss.spef $(FLOW_BUILD)/7_abstract.lef $(VIEWS_DIR)/$(DESIGN_TOP).v &: \
+$(FLOW_BUILD)/7_model_ss.lib $(VIEWS_DIR)/$(DESIGN_TOP)_ss.spef $(FLOW_BUILD)/7_abstract.lef $(VIEWS_DIR)/$(DESIGN_TOP).v &: \
   $(FLOW_BUILD)/6_final.odb $(call stamp,views) $(FLOW_LIBS)
 	@mkdir -p $(FLOW_BUILD)/logs
 	VIEW_CORNER=ss VIEWS_DIR=$(VIEWS_DIR) $(BACKEND_RUN) -log $(FLOW_BUILD)/logs/7_views_ss.log flow/views.tcl
 
 # after the slow corner, so that only one session runs at a time
-$(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib $(VIEWS_DIR)/$(DESIGN_TOP)_ff.spef &: $(FLOW_BUILD)/6_final.odb $(call stamp,views) $(FLOW_LIBS) \
-  | $(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib
+$(FLOW_BUILD)/7_model_ff.lib $(VIEWS_DIR)/$(DESIGN_TOP)_ff.spef &: $(FLOW_BUILD)/6_final.odb $(call stamp,views) $(FLOW_LIBS) \
+  | $(FLOW_BUILD)/7_model_ss.lib
 	@mkdir -p $(FLOW_BUILD)/logs
 	VIEW_CORNER=ff VIEWS_DIR=$(VIEWS_DIR) $(BACKEND_RUN) -log $(FLOW_BUILD)/logs/7_views_ff.log flow/views.tcl
+
+# the timing models with their supplies as pg_pin
+$(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib $(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib: $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(FLOW_BUILD)/7_model_%.lib flow/liberty_supply.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/liberty_supply.py --lib $< --out $@ --power VDD --ground VSS
 
 # the abstract's obstructions cut to the L, with the outline on OVERLAP
 $(VIEWS_DIR)/$(DESIGN_TOP).lef: $(FLOW_BUILD)/7_abstract.lef $(FLOW_BUILD)/6_final.def flow/lef_outline.py
@@ -84,7 +89,7 @@ $(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FLOW_BUILD)/6_final.gds
 # own constraints pick through the sign-off command's procedures at run time.
 # One session a mode at SS, after the FF views, so that one runs at a time
 $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc &: $(FLOW_BUILD)/6_final.odb $(VIEWS_DIR)/$(DESIGN_TOP)_ss.spef \
-  $(call stamp,sdc) $(FLOW_LIBS) | $(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib
+  $(call stamp,sdc) $(FLOW_LIBS) | $(FLOW_BUILD)/7_model_ff.lib
 	@mkdir -p $(FLOW_BUILD)/logs
 	for mode in func shift; do \
 	  SDC_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) \

@@ -36,7 +36,9 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $views_dir/${top}_$corner.spef
 read_spef $views_dir/${top}_$corner.spef
 
-write_timing_model -library_name ${top}_$corner -cell_name $top $views_dir/${top}_$corner.lib
+# the model gives VDD and VSS as plain input pins; flow/liberty_supply.py
+# makes the view from it with them as pg_pin
+write_timing_model -library_name ${top}_$corner -cell_name $top $build_dir/7_model_$corner.lib
 
 if {$corner eq "ss"} {
   # the abstract blocks the notch on every layer; flow/lef_outline.py cuts it

@@ -35,6 +35,7 @@ set supply_pins {}
 foreach mterm [$master getMTerms] {
   if {[$mterm getSigType] in {POWER GROUND}} {
     lappend supply_pins [$mterm getName]
+    set supply_use([$mterm getName]) [string tolower [$mterm getSigType]]
   } else {
     lappend lef_pins [$mterm getName]
   }
@@ -74,27 +75,43 @@ foreach arc_set [$cell timing_arc_sets] {
   incr roles($role)
 }
 set lib_pins {}
+set pg_pins {}
 set ports [$cell liberty_port_iterator]
 while {[$ports has_next]} {
   set port [$ports next]
-  if {[$port is_bus]} {
+  if {[$port is_pwr_gnd]} {
+    lappend pg_pins [$port name]
+    set pg_direction([$port name]) [get_property $port direction]
+  } elseif {[$port is_bus]} {
     set members [$port member_iterator]
     while {[$members has_next]} {
       lappend lib_pins [[$members next] name]
     }
     $members finish
-  } elseif {![$port is_pwr_gnd]} {
+  } else {
     lappend lib_pins [$port name]
   }
 }
 $ports finish
 
-# write_timing_model gives the supplies as plain input pins, not pg_pin
-set lib_supplies [lmap pin $lib_pins {expr {$pin in $supply_pins ? $pin : [continue]}}]
-set lib_pins [lmap pin $lib_pins {expr {$pin in $supply_pins ? [continue] : $pin}}]
-if {[llength $lib_supplies]} {
-  puts "readback $corner lib: note, supply pins [join $lib_supplies { and }] are plain input pins"
+# supplies as pg_pin, each of the kind the LEF gives it
+set pg_list [join [lmap pin [lsort $pg_pins] {format "%s %s" $pin $pg_direction($pin)}] ", "]
+puts "readback $corner lib: pg_pins [expr {[llength $pg_pins] ? $pg_list : "none"}]"
+foreach supply [lsort $supply_pins] {
+  if {$supply in $lib_pins} {
+    lappend faults "supply $supply is a plain pin in ${top}_$corner.lib"
+  } elseif {$supply ni $pg_pins} {
+    lappend faults "supply $supply of the LEF is no pg_pin in ${top}_$corner.lib"
+  } elseif {$pg_direction($supply) ne $supply_use($supply)} {
+    lappend faults "supply $supply is $supply_use($supply) in the LEF but $pg_direction($supply) in ${top}_$corner.lib"
+  }
 }
+foreach pin [lsort $pg_pins] {
+  if {$pin ni $supply_pins} {
+    lappend faults "pg_pin $pin of ${top}_$corner.lib is no supply of the LEF"
+  }
+}
+set lib_pins [lmap pin $lib_pins {expr {$pin in $supply_pins ? [continue] : $pin}}]
 if {$arcs == 0 || ![info exists roles(setup)] || ![info exists roles(hold)]} {
   lappend faults "${top}_$corner.lib has no setup or hold arcs"
 }

@@ -96,3 +96,14 @@ checks: lef-check
 lef-check: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).gds
 	$(PYTHON) scripts/check_lef.py --lef $(VIEWS_DIR)/$(DESIGN_TOP).lef --gds $(VIEWS_DIR)/$(DESIGN_TOP).gds \
 	  --selftest --work $(CHECKS_DIR)/lef
+
+# every supply of the LEF a pg_pin in both corners' views; the self-test runs
+# the check on the raw timing models and on damaged copies, each of which must fail
+.PHONY: liberty-check
+checks: liberty-check
+
+liberty-check: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib $(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib \
+  $(FLOW_BUILD)/7_model_ss.lib $(FLOW_BUILD)/7_model_ff.lib
+	$(PYTHON) scripts/check_liberty.py --lef $(VIEWS_DIR)/$(DESIGN_TOP).lef \
+	  --lib $(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib --lib $(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib \
+	  --raw $(FLOW_BUILD)/7_model_ss.lib --raw $(FLOW_BUILD)/7_model_ff.lib --selftest --work $(CHECKS_DIR)/liberty
