@@ -340,7 +340,16 @@ they skip. Each memory's clock must lead the registers that feed its inputs
 by 20 to 40 ps at FF. The lead covers part of the memories' hold
 requirement, about 55 ps with the 10% derate on their typical view, so that
 few delay cells are needed at their inputs. A BUFx2 in front of a branch
-root or a gate takes off any lead over 40 ps.
+root takes off a mean lead over 40 ps. The gates of one branch then differ
+where their clock wires differ in length, and a gate that leads by more
+than 5 ps beyond the least lead of its branch gets BUFx2 cells in front of
+it until it no longer does. The tree stage
+works on placement wires, and routing moved every gate of one branch alike,
+by 8 to 11 ps in run route_06 (the cache memories' leads grew and the
+pixel buffer's shrank), so balancing the gates within a branch keeps the routed
+leads together inside the window. The project's clock report in ``make
+signoff`` gives the lead of each memory clock on the routed database and
+fails outside the window at FF.
 
 The register skew of each clock must stay within 40 ps at SS and at FF.
 Skew is the spread, over every register clock pin of the clock, of the

@@ -375,6 +375,7 @@ puts "balance: $balance_buffers buffers"
 # memory clocks: the macros need about 50 ps of hold, so each macro's clock
 # should lead the registers feeding it by 20 to 40 ps at FF
 set lead_high 40.0
+set sibling_tolerance 5.0
 set paths {}
 foreach {gate pin} $memory_gates {
   set macro [$pin getInst]
@@ -407,10 +408,10 @@ proc memory_lead {path} {
 }
 
 # the branch roots hang on the clock port's net beside the tree's root
-# buffer, which makes each branch early by the levels it lacks. BUFx2 cells in front of a root then take off
-# what its macros lead by more than 40 ps on average, and cells in front of
-# single gates what each still leads by more
-set targets {}
+# buffer, which makes each branch early by the levels it lacks. BUFx2 cells
+# in front of a root then take off what its macros lead by more than 40 ps on
+# average
+set branch_gates {}
 dict for {kind branch} $branches {
   set root [dict get $branch root]
   [$root findITerm A] connect [$block findNet clk]
@@ -420,23 +421,43 @@ dict for {kind branch} $branches {
       lappend gates $gate
     }
   }
-  lappend targets $root A $gates
+  if {[llength $gates]} {
+    dict set branch_gates $root $gates
+  }
 }
-dict for {gate path} $paths {
-  lappend targets $gate CLK [list $gate]
+proc delay_clock_pin {inst pin} {
+  set location [lmap coordinate [$inst getLocation] {expr {double($coordinate) / $::dbu}}]
+  insert_buffer -net [[[$inst findITerm $pin] getNet] getName] -load_pins [list "[$inst getName]/$pin"] \
+    -buffer_cell BUFx2_ASAP7_75t_L -location $location -buffer_name clkmem_delay -net_name clkmem_delay_net
+  refresh_timing
 }
 refresh_timing
 set delay_cells 0
-foreach {target pin gates} $targets {
-  set location [lmap coordinate [$target getLocation] {expr {double($coordinate) / $dbu}}]
-  for {set count 0} {$count < 8 && [llength $gates]} {incr count} {
+dict for {root gates} $branch_gates {
+  for {set count 0} {$count < 8} {incr count} {
     if {[mean [lmap gate $gates {memory_lead [dict get $paths $gate]}]] <= $lead_high} {
       break
     }
-    insert_buffer -net [[[$target findITerm $pin] getNet] getName] -load_pins [list "[$target getName]/$pin"] \
-      -buffer_cell BUFx2_ASAP7_75t_L -location $location -buffer_name clkmem_delay -net_name clkmem_delay_net
+    delay_clock_pin $root A
     incr delay_cells
-    refresh_timing
+  }
+}
+
+# the gates of one branch lead by different amounts where their clock wires
+# differ, the two dP1 memories by 10 ps more than the other four cache
+# memories in run route_06. Routing moved the gates of one branch alike, by
+# 8 to 11 ps, so a gate that leads by more than 5 ps beyond the least lead
+# of its branch gets cells in front of it, and the branch stays together
+dict for {root gates} $branch_gates {
+  set least [tcl::mathfunc::min {*}[lmap gate $gates {memory_lead [dict get $paths $gate]}]]
+  foreach gate $gates {
+    for {set count 0} {$count < 4} {incr count} {
+      if {[memory_lead [dict get $paths $gate]] - $least <= $sibling_tolerance} {
+        break
+      }
+      delay_clock_pin $gate CLK
+      incr delay_cells
+    }
   }
 }
 puts "memory branches: $delay_cells delay cells"
