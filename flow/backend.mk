@@ -17,9 +17,9 @@ VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v _ss.lib _ff.lib
 .PHONY: cts grt route eco finish gds views picture clean-backend
 
 STAMP_cts = flow/cts.tcl flow/scan_order.tcl flow/scan.tcl flow/settings.tcl constraints/func.sdc
-STAMP_grt = flow/grt.tcl flow/decap.tcl flow/settings.tcl constraints/func.sdc
+STAMP_grt = flow/grt.tcl flow/decap.tcl flow/wide_nets.tcl flow/settings.tcl constraints/func.sdc
 STAMP_route = flow/route.tcl flow/settings.tcl
-STAMP_eco = flow/eco.tcl flow/settings.tcl constraints/func.sdc
+STAMP_eco = flow/eco.tcl flow/wide_nets.tcl flow/settings.tcl constraints/func.sdc
 STAMP_finish = flow/finish.tcl flow/settings.tcl constraints/func.sdc
 STAMP_gds = flow/gds.py
 STAMP_views = flow/views.tcl flow/settings.tcl constraints/func.sdc

@@ -58,6 +58,14 @@ estimate_parasitics -global_routing
 # the stall tree's nets are dont_touch from placement, and setup repair
 # stops on them with ODB-0373; its cells keep their planned sizes
 unset_dont_touch [get_nets -quiet stall_*]
+
+# wide nets within 20 ps of failing get buffers by location before the
+# repair, because one select net of lane 1's alignment stage spent 129 ps on
+# a single buffered wire in run route_06
+source flow/wide_nets.tcl
+lassign [split_wide_nets 20 grt] wide_count split_buffers
+puts "grt: $wide_count wide nets split by $split_buffers buffers"
+estimate_parasitics -global_routing
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
