@@ -39,7 +39,7 @@ proc scene_summary {label} {
     puts [format "%s %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $label $corner \
       $setup [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
       $hold [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
-    if {$setup < $::setup_margin || $hold < 0} {
+    if {$setup < $::setup_margin || $hold < $::hold_margin} {
       set violated 1
     }
   }
@@ -51,6 +51,10 @@ proc scene_summary {label} {
 # picks with both corners loaded (cw_valid, run route_05). The second round
 # therefore repairs setup with 15 ps to spare, which touched five endpoints
 set setup_margin [dict get {1 0 2 15} $round]
+
+# hold at FF ended at +5.1 ps with a 5 ps margin (run route_06), which a
+# small change of the routes could take; 10 ps keeps sign-off clear of it
+set hold_margin 10
 
 # parasitics extracted by the route stage, one rule set for both corners;
 # extracting here would drop the router's patches before the reroute
@@ -77,59 +81,10 @@ global_route -start_incremental
 # stops on them with ODB-0373; its cells keep their planned sizes
 unset_dont_touch [get_nets -quiet stall_*]
 
-# wide nets on failing setup paths are split by location, which the
-# repair's rebuffering fails to do on them (RSZ-0075). The loads are cut into
-# groups of at most 28 along x, and every group but the one nearest the
-# driver gets its own buffer at its centre, so the driver sees a short wire
-# and a few buffer pins
-set wide_nets {}
-foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
-  foreach pin [[$path path] pins] {
-    if {[get_property $pin direction] ne "output" || [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      continue
-    }
-    set net [get_nets -of_objects $pin]
-    if {[llength [get_pins -of_objects $net -filter "direction == input"]] > 40} {
-      dict set wide_nets [get_full_name $net] $pin
-    }
-  }
-}
-set split_buffers 0
-dict for {net_name driver} $wide_nets {
-  set loads {}
-  foreach load [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
-    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
-    lappend loads [list [get_full_name $load] $x $y]
-  }
-  set loads [lsort -integer -index 1 $loads]
-  set groups [expr {([llength $loads] + 27) / 28}]
-  set size [expr {([llength $loads] + $groups - 1) / $groups}]
-  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
-  set members {}
-  set nearest -1
-  for {set group 0} {$group < $groups} {incr group} {
-    set part [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    set x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
-    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    lappend members [list $part $x $y]
-    if {$nearest < 0 || $distance < $nearest_distance} {
-      set nearest $group
-      set nearest_distance $distance
-    }
-  }
-  for {set group 0} {$group < $groups} {incr group} {
-    if {$group == $nearest} {
-      continue
-    }
-    lassign [lindex $members $group] part x y
-    insert_buffer -net $net_name -load_pins [lmap load $part {lindex $load 0}] -buffer_cell BUFx6f_ASAP7_75t_L \
-      -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
-      -buffer_name eco_split -net_name eco_split_net
-    incr split_buffers
-  }
-}
-puts "eco: [dict size $wide_nets] wide nets split by [format %d $split_buffers] buffers"
+# wide nets on failing setup paths get buffers by location
+source flow/wide_nets.tcl
+lassign [split_wide_nets 0 eco] wide_count split_buffers
+puts "eco: $wide_count wide nets split by $split_buffers buffers"
 
 # slew on the extracted wires: some long scan links and wide nets reach
 # 0.36 ns at far loads, over the library's 0.32 ns, while the driver's own
@@ -137,7 +92,7 @@ puts "eco: [dict size $wide_nets] wide nets split by [format %d $split_buffers] 
 repair_design -slew_margin 15 -cap_margin 15 -verbose
 
 repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 # endpoints that the repair left behind get a delay cell at their own pin
 set inserted 0
@@ -184,14 +139,34 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# the global router removes the old wires of the nets that it reroutes and
+# frees their tracks. A wire destroyed ahead of it stayed counted as usage,
+# so a net met its own old route as a blockage in full channels (GRT-0116).
+# Overflow that remains is the detailed router's to resolve, and the round
+# fails below if any violation is left
+puts "eco: [dict size $touched] nets rerouted"
+file delete -force $report_dir/${result}_congestion.rpt $report_dir/${result}_drc.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${result}_congestion.rpt
+set overflow 0
+if {[file exists $report_dir/${result}_congestion.rpt]} {
+  set channel [open $report_dir/${result}_congestion.rpt]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr overflow
+    }
+  }
+  close $channel
+}
+puts "eco: global routing left $overflow congested gcell edges"
+set kept 0
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr kept
   }
 }
-puts "eco: [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $report_dir/${result}_congestion.rpt
+puts "eco: $kept touched nets kept their wires through global routing, removed for the detailed router"
 
 # the router can stop on an untouched pin that the new cells left without
 # access (DRT-1231); the nets of that pin's cell are then routed again too
@@ -214,6 +189,20 @@ while {[catch {detailed_route -output_drc $report_dir/${result}_drc.rpt -droute_
   }
   global_route -start_incremental
   global_route -end_incremental
+}
+
+# a round whose routes keep a violation fails here, not at sign-off
+set markers 0
+set channel [open $report_dir/${result}_drc.rpt]
+foreach line [split [read $channel] "\n"] {
+  if {[string match "violation type:*" $line]} {
+    incr markers
+  }
+}
+close $channel
+puts "eco: $markers violations after detailed routing"
+if {$markers > 0} {
+  error "eco: $markers routing violations remain, see $report_dir/${result}_drc.rpt"
 }
 global_connect
 check_antennas -report_file $report_dir/${result}_antennas.rpt
