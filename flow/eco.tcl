@@ -52,9 +52,10 @@ proc scene_summary {label} {
 # therefore repairs setup with 15 ps to spare, which touched five endpoints
 set setup_margin [dict get {1 0 2 15} $round]
 
-# hold at FF ended at +5.1 ps with a 5 ps margin (run route_06), which a
-# small change of the routes could take; 10 ps keeps sign-off clear of it
-set hold_margin 10
+# hold is repaired with 5 ps to spare. With 10 ps the first round rerouted
+# 306 nets and its detailed route stopped on two scan inputs that the new
+# buffers left without access (DRT-1231), as 770 nets had in run route_04
+set hold_margin 5
 
 # parasitics extracted by the route stage, one rule set for both corners;
 # extracting here would drop the router's patches before the reroute
@@ -169,22 +170,38 @@ dict for {name net} $touched {
 puts "eco: $kept touched nets kept their wires through global routing, removed for the detailed router"
 
 # the router can stop on an untouched pin that the new cells left without
-# access (DRT-1231); the nets of that pin's cell are then routed again too
+# access (DRT-1231); the nets of that pin's cell are then routed again too.
+# The error carries only its number, so the router's messages are captured
+# to find the pins, and printed after
+proc route_detailed {drc_report} {
+  utl::redirectStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+  set output [utl::redirectStringEnd]
+  puts -nonewline $output
+  return [list $failed $message $output]
+}
 set attempt 0
-while {[catch {detailed_route -output_drc $report_dir/${result}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+while {1} {
+  lassign [route_detailed $report_dir/${result}_drc.rpt] failed message output
+  if {!$failed} {
+    break
+  }
+  set stops [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
   incr attempt
-  if {$attempt > 2 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  if {$attempt > 2 || ![llength $stops]} {
     error $message
   }
-  set inst [$block findInst [file dirname $pin_name]]
-  if {$inst eq "NULL"} {
+  foreach {line pin_name} $stops {
     set inst [$block findInst [string map {\\ {}} [file dirname $pin_name]]]
-  }
-  puts "eco: route stopped at $pin_name, its cell's nets routed again"
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {$inst eq "NULL"} {
+      error "eco: no cell for $pin_name"
+    }
+    puts "eco: route stopped at $pin_name, its cell's nets routed again"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
   global_route -start_incremental
