@@ -115,8 +115,8 @@ First review
      - medium
      - Memory clock gates placed so the macro clock leads its input
        registers by 20 to 40 ps at FF; delay cells cover the rest.
-     - hold at FF and SS at sign-off, and the lead measured on the routed
-       database (run route_06: 26.6 to 42.7 ps, two memories over)
+     - hold at FF and SS at sign-off, and the lead in the clock report of
+       ``make signoff`` (run route_07: 25.5 to 36.9 ps)
    * - 14
      - ``ahb_readyout`` was low during the fabric reset, against AHB-Lite.
      - low

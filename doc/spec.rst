@@ -95,8 +95,8 @@ lies nearest 52,000.
 Measured size
 ~~~~~~~~~~~~~
 
-At ``LANES`` = 2 the placement of run route_03, which runs route_04 and
-route_06 rebuilt from the same inputs, holds 55,247 standard cells against
+At ``LANES`` = 2 the placement of run route_03, which runs route_04,
+route_06 and route_07 rebuilt from the same inputs, holds 55,247 standard cells against
 the estimate of 52,000 (taps, fillers and the seven memories not counted).
 The table was produced by
 ``openroad -no_init -no_splash -exit scripts/unit_cells.tcl``, which reads
@@ -379,8 +379,8 @@ each 15 ps or so of skew. A skew of 40 ps is what the BUFx2 steps of the
 balancing reach, and with it hold repair stays near the 2,000 delay cells
 that the size estimate allows (see the clock tree's run record). The
 project's clock report in ``make signoff`` measures insertion delay and
-skew of each clock at SS and FF from the routed database and fails above
-the target.
+skew of each clock at SS and FF on the parasitics extracted from the routed
+database and fails above the target.
 
 Scan and test
 -------------
@@ -483,6 +483,36 @@ LVT is the default flavour and gives the flops and clock buffers. SLVT may
 be used on at most 32% of the cells. Stage boundaries are chosen in the RTL
 so that placed timing at the SS corner comes within 5% of the period with
 LVT before SLVT is allowed.
+
+Flow
+----
+
+Each stage is one OpenROAD session that reads the database of the stage
+before it and writes its own, driven by make, and every session from the
+clock tree on runs at eight threads. Make rebuilds a stage when the content
+of its scripts or constraints changes. The stages are synthesis, floorplan
+and power grid, placement with scan, clock tree, global route, detailed
+route, two ECO rounds on the routed database, and the finish stage that
+fills and writes the GDS. The views are written from the finished database.
+
+The flow repeats exactly on one machine at the pinned thread count. A new
+clone of the release 1.0 commit, built from an empty folder, gave the
+netlist and the databases of floorplan, placement, clock tree, detailed
+route and both ECO rounds byte for byte as run route_06 (run route_07).
+Only the global route database differed, in the order of some records and
+by 28 bytes, with the same placement, routing guides, access points and
+grid usage, and the detailed router gave the same routes from either.
+
+An earlier rebuild of that commit from a new clone routed differently (+0.3
+ps of setup at SS after routing, against +0.5 ps) and stopped in the second
+ECO round. That difference was not reproduced on this machine, so the
+stages after routing are built not to hang on a few picoseconds of a route.
+Wide nets near failing are split at global route, which left this release
+14 ps of setup after routing where release 1.0 had 0.5 ps. The second ECO
+round repairs setup with 15 ps to spare. The ECO's global router removes
+the wires of the nets that it reroutes, so that their old tracks are free
+again, a stop of the detailed router on a pin without access is routed
+again, and a round stops if its detailed routes keep a violation.
 
 Verification
 ------------

@@ -21,3 +21,6 @@ cts_03,cts,2,,,7061,243.648 x 152.280,,0.7,0,9.8,,,16595,cts_03.rst
 grt_03,global route,2,,,7061,243.648 x 152.280,,-18.0,-76.5,10.0,0,,16622,route_06.rst
 route_05,sign-off,2,57313,,7061,243.648 x 152.280,53.7,-1.3,-1.3,,0,,16625,route_05.rst
 route_06,sign-off,2,57313,58381,7061,243.648 x 152.280,53.7,6.4,0,5.1,0,0,16625,route_06.rst
+grt_04,global route,2,,,7061,243.648 x 152.280,,-0.4,-0.4,10.0,0,,16628,route_07.rst
+route_07a,eco round 1 (stopped),2,57313,,7061,243.648 x 152.280,53.7,14.0,0,0.5,0,,,route_07.rst
+route_07,sign-off,2,57313,58470,7061,243.648 x 152.280,53.7,7.6,0,5.3,0,0,16632,route_07.rst

@@ -1,16 +1,16 @@
 name,figure,value
 interp,bench_latency_cycles,14
 interp,bench_wave_cycles,256
-interp,cell_area_um2,7800.62
+interp,cell_area_um2,7807.53
 interp,core_area_um2,36252.2
 interp,die_area_um2,37102.7
 interp,excepted_endpoints,153
 interp,exceptions,15
-interp,hold_slack_ns,0.005087
+interp,hold_slack_ns,0.005329
 interp,max_delays_ns,2.889
 interp,period_ns,0.889
-interp,power_mw,50.7076
-interp,setup_slack_ns,0.006435
+interp,power_mw,50.7093
+interp,setup_slack_ns,0.007633
 interp,synth_cells,57313
 interp,timed_endpoints,31342
-interp,wire_length_um,298268
+interp,wire_length_um,298443

@@ -9,51 +9,63 @@ and the Y slot p2 = j x dP2 + p1 in binary32. It is hardened flat on ASAP7 at
 1.125 GHz (889 ps) as the block `interp`, with `LANES` = 2, in an L-shaped
 outline with the sequencer in its northeast notch.
 
-**Release 1.0, signed off.** Its figures come from commit a8ce0d7 (run
-route_06). In a clean checkout `make signoff` gave SIGNOFF PASS, with every
-check of the sign-off command in both modes at SS, TT and FF, and every own
-check passed. `signoff run signoff/interp.toml --release` on the same build
-then gave SIGNOFF PASS with 28 checks passed. The commit that carries this
-README adds to a8ce0d7 only documents, run records and the clock report's
-self-test folder.
+**Release 1.0.1, signed off.** Its figures come from commit 4f7d6e5 (run
+route_07). In a new clone with an empty build folder, one `make signoff
+SIGNOFF_FLAGS=--record` ran every stage from synthesis, with no step by
+hand, and gave SIGNOFF PASS with every own check passing, and `signoff run
+signoff/interp.toml --release` on that build then gave SIGNOFF PASS. The
+commit that carries this README adds to 4f7d6e5 only documents and run
+records.
 
-![Placed cells by unit, run route_06](runs/units_route_06.png)
+Release 1.0 (commit 928da3e) did not rebuild from an empty build folder.
+Its run, route_06, kept the earlier stages of run route_05 and ran the
+sign-off twice, and a later rebuild from a new clone stopped in the second
+ECO round with GRT-0116. The ECO removed the wires of the nets it rerouted
+ahead of the global router, which then still counted their tracks as used,
+so a net could meet its own old route as a blockage. On this machine the
+same rebuild repeated route_06 byte for byte and did not stop; the route
+that led to the stop was not reproduced. Release 1.0's clock and stall
+reports also timed without parasitics, so the insertion delays in its
+integration notes were about 108 ps low at SS and its stall slack about
+200 ps high.
 
-Placed cells of run route_06 by unit (`make picture`), with routing, power
+![Placed cells by unit, run route_07](runs/units_route_07.png)
+
+Placed cells of run route_07 by unit (`make picture`), with routing, power
 and fill hidden. The six parameter-cache memories line the north edge, the
 pixel buffer sits at the bend, and the legend fills the northeast notch kept
 for the sequencer. Clock-tree cells are only outlined.
 
 ## Targets and results
 
-Figures are from `make signoff SIGNOFF_FLAGS=--record` on commit a8ce0d7
-(run route_06) unless a row says otherwise. Timing is sign-off's, on
+Figures are from `make signoff SIGNOFF_FLAGS=--record` on commit 4f7d6e5
+(run route_07) unless a row says otherwise. Timing is sign-off's, on
 parasitics extracted from the routed layout, with 5% OCV. Figures that
-involve the memories (their paths, power and IR drop) rest on the
+involve the memories (their paths, clocks, power and IR drop) rest on the
 typical-only SRAM views with a 10% derate and are estimates.
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| compute clock, setup at SS | 889 ps, slack not negative | +6.4 ps | route_06 |
-| hold at SS and FF, `func` and `shift` | slack not negative | SS +18.3 ps, FF +5.1 ps | route_06 |
-| scan shift at 100 MHz | slack not negative | setup +4.89 ns, hold as above | route_06 |
-| stall to every clock-gate enable, SS | met in the cycle it arrives | +258.7 ps to 431 register gates, +224.3 ps to the 8 memory gates | route_06, stall report |
-| register skew of `clk` (specification, 40 ps) | at most 40 ps at SS and FF | 37.4 ps at SS, 20.7 ps at FF | route_06, clock report |
-| memory clock lead over input registers at FF | 20 to 40 ps (specification) | 26.6 to 42.7 ps, two memories 2.7 ps over | route_06, query |
-| latency, issue to Y write | at most 17 cycles | 14 | route_06, bench `workload` |
-| cycles per 64-pixel wave of eight components | 256 | 256 | route_06, bench `workload` |
+| compute clock, setup at SS | 889 ps, slack not negative | +7.6 ps (`cw_valid` input paths; register paths +13.5 ps or more) | route_07 |
+| hold at SS and FF, `func` and `shift` | slack not negative | SS +18.9 ps, FF +5.3 ps | route_07 |
+| scan shift at 100 MHz | slack not negative | setup +4.89 ns, hold as above | route_07 |
+| stall to every clock-gate enable, SS | met in the cycle it arrives | +57.5 ps to 431 register gates, +52.9 ps to the 8 memory gates | route_07, stall report |
+| register skew of `clk` (specification, 40 ps) | at most 40 ps at SS and FF | 29.8 ps at SS, 26.0 ps at FF | route_07, clock report |
+| memory clock lead over input registers at FF | 20 to 40 ps (specification) | 25.5 to 36.9 ps | route_07, clock report |
+| latency, issue to Y write | at most 17 cycles | 14 | route_07, bench `workload` |
+| cycles per 64-pixel wave of eight components | 256 | 256 | route_07, bench `workload` |
 | throughput | one pixel-component per lane per cycle | 1.000, 4.50 x 10^9 lane writes a second | bench_03 |
-| placed cells | about 52,000 | 58,381 with tree, repair and taps (55,247 after placement); 3,941 decap cells besides | route_06 |
-| utilization of the L | 54% | 53.7% after placement | route_06 |
-| die area (outline frozen with the RTL) | at most 37,102.8 um2 | 37,102.7 um2, 243.648 x 152.280 um with a 97.416 x 61.020 um notch | route_06 |
-| scan chains | eight, within 2% | 882 to 883 flops, spread 0.11% | route_06 |
-| SLVT share | at most 32% | 0% (LVT only) | route_06 |
-| signal layers | M1 to M7, M8 and M9 for power | met | route_06 |
-| static IR drop | at most 3% per rail | 2.73% (19.1 mV), estimate | route_06 |
-| power on the sustained workload | none stated | 50.7 mW, of which 23.0 mW memories and 6.1 mW clock, estimate | route_06 |
-| clock slew at registers, TT | at most 60 ps (sign-off) | 55.4 ps | route_06 |
-| clock skew, port skew (sign-off) | within sign-off's bars | 28.5 ps, 9.8 ps | route_06 |
-| DRC, LVS | clean | 0 markers judged, LVS passed | route_06 |
+| placed cells | about 52,000 | 58,470 with tree, repair and taps (55,247 after placement); 3,941 decap cells besides | route_07 |
+| utilization of the L | 54% | 53.7% after placement | route_07 |
+| die area (outline frozen with the RTL) | at most 37,102.8 um2 | 37,102.7 um2, 243.648 x 152.280 um with a 97.416 x 61.020 um notch | route_07 |
+| scan chains | eight, within 2% | 882 to 883 flops, spread 0.11% | route_07 |
+| SLVT share | at most 32% | 0% (LVT only) | route_07 |
+| signal layers | M1 to M7, M8 and M9 for power | met | route_07 |
+| static IR drop | at most 3% per rail | 2.73% (19.1 mV), estimate | route_07 |
+| power on the sustained workload | none stated | 50.7 mW, of which 23.0 mW memories and 6.1 mW clock, estimate | route_07 |
+| clock slew at registers, TT | at most 60 ps (sign-off) | 55.4 ps | route_07 |
+| clock skew, port skew (sign-off) | within sign-off's bars | 29.8 ps, 9.9 ps | route_07 |
+| DRC, LVS | clean | 0 markers judged, LVS passed | route_07 |
 
 ## Hand-off
 
@@ -87,18 +99,24 @@ Closed:
 - Own RTL simulation at `LANES` 1 and 3 (`scripts/lanes_sim.sh`).
 - Balanced clock tree: every gated branch and ungated group is brought to
   one arrival, the chains are stitched again by clock net, and the ECO no
-  longer offsets clocks (runs cts_03, route_06).
-- Sign-off of the routed block: SIGNOFF PASS in run route_06.
+  longer offsets clocks (runs cts_03, route_06, route_07).
+- Sign-off of the routed block in one pass from an empty build folder:
+  SIGNOFF PASS in run route_07, and the release check passed.
+- The flow repeats exactly on this machine at its pinned eight threads
+  (specification, flow section), and the ECO's reroute leaves the old
+  wires to the global router and stops on any routing violation.
+- Memory clock leads inside the window of 20 to 40 ps at FF (run
+  route_07).
+- Liberty views with `VDD` and `VSS` as `pg_pin` groups and a voltage map
+  of each corner.
 - Own checks in `make signoff`, each failing on its damaged input:
   four-state simulation on RTL and netlist, scan shift through all eight
-  chains, SLVT share, register clock skew and insertion per clock, stall
-  slack, the LEF against the L, the pins and the GDS, the floorplan and
+  chains, SLVT share, register clock skew, insertion and memory clock lead
+  per clock on extracted parasitics, stall slack, the LEF against the L,
+  the pins and the GDS, the Liberty views' supplies, the floorplan and
   chain check, and the read-back of every view.
 
 Open:
-- The two dP1 cache memories lead their input registers by 42.3 and
-  42.7 ps at FF, over the specification's window of 20 to 40 ps (run
-  route_06). Their setup and hold are met at sign-off.
 - Two mutants survive: the pixel-buffer read clock enabled with no read,
   and a perspective multiplier stage reloaded unchanged. A bench check on
   the clock-gate enables was tried and is refused by sign-off's design
@@ -106,9 +124,14 @@ Open:
 - The perspective unit (13,478 placed cells with its skid buffer) and the
   cache control (5,180) are over the requirements' estimates of 8,500 and
   3,000, for the reasons in the specification's units section.
-- The Liberty views give `VDD` and `VSS` as plain input pins, and the
-  stand-alone constraints name internal register pins, so they serve the
-  netlist view and not the Liberty model (runs views_01).
+- The stand-alone constraints name internal register pins, so they serve
+  the netlist view and not the Liberty model (run views_01).
+- Hold at FF has 5.3 ps at sign-off. A 10 ps ECO margin stopped the
+  detailed router on pins without access (runs route_04, route_07), so the
+  margin stays at 5 ps.
+- The rebuild of release 1.0 that stopped in its second ECO round routed
+  differently from this machine's runs; that difference was not
+  reproduced, and its failing round was not examined (run route_07).
 - No chip-level run exists: the abstract has not been placed beside a
   sequencer, and the block's IR drop has not been combined with a chip
   grid's.
@@ -125,9 +148,9 @@ which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 |---|---|
 | `make ci` | the test command: model tests, sign-off's lock, design, bench, mutant and coverage checks, the own simulations at `LANES` 1 and 3, the flow through placement, sign-off's early check and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/interp/` |
-| `make signoff` | every stage to GDS, the views, the picture, the whole `signoff run` and then the own checks (about two hours on eight threads) |
+| `make signoff` | every stage to GDS, the views, the picture, the whole `signoff run` and then the own checks (about two hours and ten minutes on eight threads) |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/` |
-| `make checks` | four-state simulation, scan shift through every chain, SLVT share, clock report, stall report, LEF check |
+| `make checks` | four-state simulation, scan shift through every chain, SLVT share, clock report with memory leads, stall report, LEF check, Liberty check |
 | `make views-check` | reads every view back in OpenROAD, each corner in a session of its own |
 | `make model` | the Murphi models of the buffer ownership protocol |
 
