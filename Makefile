@@ -2,23 +2,29 @@ SHELL := /bin/bash
 PYTHON ?= python3
 JOBS ?= 8
 SIGNOFF := signoff run signoff/interp.toml -j $(JOBS)
+SIGNOFF_ECO1 := signoff run signoff/interp_eco1.toml -j $(JOBS)
 
-.PHONY: all ci test model-test bench function early lanes model signoff views clean
+.PHONY: all ci test model-test bench function eco1-function early lanes model signoff views clean
 
 all: place
 
 include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # checks run on every landing
-ci: model-test function lanes place early floorplan-check
+ci: model-test function eco1-function lanes place early floorplan-check
 
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
 function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function
+
+# the ECO's patches apply, and its bench passes on the patched copy
+eco1-function: eco1-src
+	$(SIGNOFF_ECO1) --only lock,design,bench --out build/signoff/eco1_function
 
 lanes:
 	bash scripts/lanes_sim.sh
@@ -33,12 +39,15 @@ model:
 clean:
 	rm -rf build/*
 
-# the whole sign-off: every stage to GDS and the views, the command, and
-# the project's own checks; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# the whole sign-off: every stage of release 1.0.1 to GDS and the views, the
+# ECO of release 1.1 on its database, the command on both, and the project's
+# own checks on both databases; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 # the own checks run even when the command fails, and either failing fails
-signoff: $(FLOW_BUILD)/6_final.gds views picture
+signoff: $(FLOW_BUILD)/6_final.gds views picture eco1
 	status=0; \
-	signoff run signoff/interp.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/interp || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/interp || status=1; \
+	$(SIGNOFF_ECO1) $(SIGNOFF_FLAGS) --out build/signoff/interp_eco1 || status=1; \
 	$(MAKE) -k checks floorplan-check views-check || status=1; \
+	$(MAKE) -k eco1-checks || status=1; \
 	exit $$status

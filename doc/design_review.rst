@@ -220,3 +220,132 @@ protocol") found three further faults in the rules as first written.
      - Source rule: a write that reuses a slot is taken only after the last
        pixel of the slot's previous primitive.
      - Murphi message model (case PR3), ``small_tri``
+
+Review of interface version 2
+-----------------------------
+
+Interface version 2 clears CONFLICTS by a write and is built as an ECO on
+release 1.0.1's routed database. Before the RTL patch it was reviewed by a
+reader who had only the change request and the documents, RTL, constraints
+and scripts of release 1.0.1, and who worked the clear through both
+handshakes, the stall, both resets, scan and the frozen database. Rows V1 to
+V5 were raised with the request and confirmed by that review; the rest are
+its own. Its simulations ran on copies of the AHB slave and the settings
+handshake in Icarus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The counter holds 514 and the clear is accepted in a cycle with
+       ``seq_stall`` high. The acknowledge rises, but the counter's clock
+       gate is shut, and two status words later STATUS bit 0 falls over the
+       old count.
+     - high
+     - The clear is applied like reset, in the cycle it is accepted, stall
+       or not, and the Stall section names it.
+     - ``clear`` (clears landed on single and repeated stall cycles, exact
+       with grants held)
+   * - V2
+     - The version is a constant in the combinational read mux, so a patch
+       of the changed registers' cones leaves ``ahb_rdata[9:8]`` reading
+       0x01, and the new pending term never reaches ``ahb_rdata[0]``.
+       Equivalence with the patched RTL fails.
+     - high
+     - The patch covers every register and output whose function changes,
+       found by comparing the release netlist with the patched RTL's
+       netlist point by point: outputs ``ahb_rdata[0]``, ``[8]`` and
+       ``[9]``, 36 registers and the counter's clock-gate enable.
+     - sign-off equiv and rtl on release 1.1; ``ahb`` ID read
+   * - V3
+     - The new counter logic makes cells of the old one dead; sweeping them,
+       or resizing start cells in the repair, moves or removes start cells
+       and the frozen placement fails. The release database is full of fill,
+       so no site is free for a new cell.
+     - high
+     - Gates are inserted at the changed pins and no start cell dies. Fill
+       is removed and put back, start cells are locked through legalization
+       and dont_touch through repair, and the stage fails if any start cell
+       moves, changes size or disappears.
+     - sign-off frozen check and its goals
+   * - V4
+     - A new ``hclk`` flop stitched ahead of ``clk`` flops makes a direct
+       ``hclk``-to-``clk`` scan link, a shift-mode hold miss of about 120 to
+       145 ps at FF, which a repair in the functional constraints never
+       sees. Restitching the chains would drop the scan-link hold buffers.
+     - medium
+     - The two new ``hclk`` flops end the ``hclk`` head of chain 7 ahead of
+       the lockup latch, the compute flop is ``u_settings.held_data[3]``
+       beside ``held_data[0]``, and each is spliced into one link.
+     - sign-off slack in the shift mode at SS and FF; scan shift simulation
+   * - V5
+     - The ECO's sign-off configuration has its own name, so nothing holds
+       it to the specification's limits.
+     - medium
+     - It includes its own locked limits file, with the same bars as the
+       release's.
+     - sign-off lock check of release 1.1
+   * - V6
+     - With CONFIG = A applied, software writes B, then A, then reads STATUS,
+       back to back. At the read the transfer of B is in flight, the stale
+       count has not yet been reloaded and CONFIG equals the copy, so bit 0
+       reads 0 (release 1.0.1). B is applied next. A clear that rides its own
+       transfer shows the same one-cycle gap.
+     - high
+     - STATUS bit 0 includes the setting request itself.
+     - ``ahb`` (CONFIG B, A and STATUS back to back); ``clear`` (STATUS in
+       every transfer after a clear)
+   * - V7
+     - A CONFIG write and a clear back to back: if a send clears the clear
+       request in the cycle the clear is written, or the acknowledge of an
+       earlier transfer clears it, the clear is lost and STATUS falls over
+       the old count.
+     - high
+     - The clear request is set by the write, which wins, and cleared only
+       by the send that carries it.
+     - ``clear`` (clear and CONFIG back to back, both orders)
+   * - V8
+     - A clear sent during the restore after a fabric reset carries CONFIG's
+       reset value 0; the idle compute domain applies part 0 and remaps a
+       loaded cache.
+     - high
+     - A clear is sent only when a setting could be: restore complete,
+       fresh status copy, no handshake in progress.
+     - ``clear`` (clear during the restore after a fabric reset)
+   * - V9
+     - With the transfer register widened to four bits, a comparison of
+       the whole register with ``part`` never matches a clear, so a clear
+       alone waits for an idle unit and STATUS stays 1 under traffic.
+     - medium
+     - Only the setting field is compared with ``part``.
+     - ``clear`` (clear in mid-traffic with bank conflicts)
+   * - V10
+     - Chain 7 grows by three flops to 887 and now delivers its data
+       inverted, so the integration notes' chain table is out of date.
+     - low
+     - The integration notes give the chains of each release.
+     - scan shift simulation on the release 1.1 database
+   * - V11
+     - The cycle in which the compute domain applies a clear is not visible
+       at the ports, so the bench cannot aim a replay at it, and a count of
+       1 for 0 there passes its bounds.
+     - low
+     - The outcome is stated (the clear wins). The bench checks exact counts
+       wherever no replay can occur and bounds in traffic. Listed as a
+       weakness of the bench.
+     - ``clear``; open item in the README
+   * - V12
+     - A fabric reset drops the clear request and the setting request; a
+       clear in flight is applied only if the compute domain took it first.
+       The outcome was not stated.
+     - low
+     - The outcome table states it; software clears again after the reset.
+     - ``clear`` covers a clear written during a fabric reset; a clear in
+       flight when the reset starts is not aimed by the bench (open item in
+       the README)

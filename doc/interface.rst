@@ -13,6 +13,10 @@ implements both documents.
 (default 2, legal 1 to 3). Bit and field positions below are given for any
 ``LANES``.
 
+This document describes interface version 2, which the ID register reports.
+Version 2 adds the clearing of CONFLICTS by a write (see AHB registers), and
+version 1 differs from it only there and in ID.
+
 Ports
 -----
 
@@ -317,6 +321,10 @@ three valid/ready ports, the AHB slave and the clock-domain handshakes
 continue, so a transfer offered during a stall is still taken while there is
 room. A stall during reset has no effect, because reset wins over stall.
 
+The one counter change that a stall allows is a CONFLICTS clear. A clear that
+reaches the compute domain in a stall cycle is applied in that cycle, as reset
+is, so the clear and its acknowledge are never separated.
+
 Bundle issue
 ------------
 
@@ -445,6 +453,33 @@ Outcome where requests meet
      - the unit is frozen for that cycle as described under Stall
    * - Replay pending
      - ``seq_busy`` high; the replay issues at the next grant
+   * - CONFLICTS clear applied in a stall cycle
+     - the counter is cleared in that cycle, as under Stall
+   * - CONFLICTS clear applied in a cycle that counts a replay
+     - the clear wins: the counter reads 0 and that replay is not counted
+   * - CONFLICTS clear while a CONFIG change waits for idle
+     - a clear written before the change's transfer starts rides that
+       transfer and is applied with the change when the unit is idle; a
+       clear written later is sent after the change has been applied
+   * - Two CONFLICTS clears back to back
+     - the counter is cleared once or twice; either way it counts only the
+       replays after the later write's clear is applied
+   * - CONFLICTS clear and CONFIG write back to back, in either order
+     - both are applied, in one transfer or in the order written, and the
+       last CONFIG value wins
+   * - CONFLICTS clear during a fabric reset
+     - ignored, as every transfer in reset
+   * - CONFLICTS clear in the first cycle after a fabric reset, or during
+       the restore of CONFIG that follows it
+     - taken, and sent once the restore has completed; STATUS bit 0 reads 1
+       throughout
+   * - CONFLICTS clear during a compute reset, or in the first cycle after it
+     - the reset clears the counter; the clear waits for the compute domain
+       and is applied when it takes its setting after the reset
+   * - Fabric reset while a CONFLICTS clear waits or travels
+     - the clear is applied if the compute domain took it before the reset
+       dropped the request, and is lost otherwise; software writes
+       CONFLICTS again once STATUS bit 0 reads 0 after the reset
 
 Setting changes
 ~~~~~~~~~~~~~~~
@@ -456,6 +491,12 @@ write is held in a skid buffer, queue, pipeline or the write buffer, and no
 half holds an admitted pixel. The sequence for software is: stop clauses,
 pixels and cache writes and let the last wave finish, write CONFIG, poll
 STATUS until bit 0 is low, reload every primitive, and resume.
+
+To restart the conflict count, software writes CONFLICTS, polls STATUS until
+bit 0 is low, as after a CONFIG write, and then reads CONFLICTS. The clear
+travels to the compute domain in the same transfer register as the setting,
+together with the current CONFIG value, so it needs no idle unit unless a
+CONFIG change rides the same transfer.
 
 Resets
 ------
@@ -522,24 +563,30 @@ completes with OKAY, with no wait state except the reset case above.
    * - 0x004
      - STATUS
      - read
-     - [0] setting change pending: CONFIG differs from the setting applied in
+     - [0] change pending: CONFIG differs from the setting applied in
        the compute domain, or a transfer of it is in flight, or a restore
-       after fabric reset has not completed. [1] the compute domain has no
+       after fabric reset has not completed, or a CONFLICTS clear is not yet
+       visible (see CONFLICTS). [1] the compute domain has no
        applied setting (it is in reset or waiting for the setting). During
        a compute reset this bit rises within 20 ``hclk`` cycles, when status
        words stop arriving. After a fabric reset it reads 1, and CONFLICTS
        reads 0, until the first status word arrives.
    * - 0x008
      - CONFLICTS
-     - read
-     - [31:0] replay bundles counted since compute reset, wrapping. The value
-       is a copy refreshed every few ``hclk`` cycles; reads never wait for
-       the compute clock.
+     - read, write to clear
+     - [31:0] replay bundles counted since compute reset or the last clear,
+       wrapping. The value is a copy refreshed every few ``hclk`` cycles;
+       reads never wait for the compute clock. A word write clears the count,
+       whatever the data. From the transfer after the write, STATUS bit 0
+       reads 1 until the clear has been applied in the compute domain and a
+       status word loaded after it has reached the fabric; CONFLICTS then
+       counts only the replays after the clear. Interface version 1 ignored
+       writes to this register.
    * - 0x00C
      - ID
      - read
-     - [3:0] ``LANES``, [15:8] 0x01 (interface version). Other bits read
-       zero.
+     - [3:0] ``LANES``, [15:8] 0x02 (interface version; version 1 read
+       0x01). Other bits read zero.
 
 Latency and throughput
 ----------------------

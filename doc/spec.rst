@@ -514,6 +514,36 @@ the wires of the nets that it reroutes, so that their old tracks are free
 again, a stop of the detailed router on a pin without access is routed
 again, and a round stops if its detailed routes keep a violation.
 
+Functional ECO of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 (interface version 2) is built on release 1.0.1's final
+database, whose sources and scripts stay as they are, so that make still
+rebuilds release 1.0.1. The change to the RTL, the testbench, the model and
+the generated vectors is kept as patches in ``eco/``, which make applies to
+a copy of the sources in ``build/eco1/src``. The patched RTL is synthesized
+by the release's own script, and that netlist is compared with release
+1.0.1's netlist point by point by the sign-off equivalence check. The points
+that differ define the patch: the outputs ``ahb_rdata[0]``, ``[8]`` and
+``[9]``, the registers ``u_ahb.set_req``, ``u_ahb.set_data[2:0]`` and the 32
+bits of the conflict counter, whose clock-gate enable changes too, and the
+new registers ``u_ahb.clear_request``, ``u_ahb.set_data[3]`` and
+``u_settings.held_data[3]``.
+
+The ECO has three stages of its own, each a session with its database. The
+placement stage builds the new logic from register outputs and ports and
+inserts it at the changed pins, so that no start cell loses its function.
+The new flops are scan flops on existing clock leaves of their domain, and
+each is spliced into one scan link. Fill is removed, the new cells are
+legalized with every start cell locked, and the stage fails if a start cell
+moved, changed size or was removed. Only the nets of new cells are routed
+again: globally in that stage and in detail in the route stage, which fails
+on any routing violation. The repair stage times the routed result on its
+extracted parasitics in the functional constraints with ``scan_en`` free,
+which covers every scan link, and repairs only around new cells with the
+start cells held. Fill, GDS and views then come from the release's own
+finish and view stages, run on the ECO's folder.
+
 Verification
 ------------
 

@@ -33,6 +33,7 @@ finish: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 views: $(VIEW_FILES)
 
+ifndef FINISH_ONLY
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(call stamp,cts) $(FLOW_LIBS)
 	@mkdir -p $(FLOW_BUILD)/logs
 	$(BACKEND_RUN) -log $(FLOW_BUILD)/logs/4_cts.log flow/cts.tcl
@@ -48,6 +49,7 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(call stamp,eco)
 
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_eco.odb $(call stamp,eco)
 	ECO_ROUND=2 $(BACKEND_RUN) -log $(FLOW_BUILD)/logs/5_4_eco.log flow/eco.tcl
+endif
 
 # the DEF and netlist come from the same session; as targets of their own
 # without a recipe, make kept their old dates and left a stale GDS

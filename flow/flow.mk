@@ -41,6 +41,9 @@ $(FLOW_BUILD)/stamps/%.md5: FORCE
 
 FORCE:
 
+# a finish-only run, on a folder whose database comes from elsewhere, has no
+# earlier stages
+ifndef FINISH_ONLY
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
@@ -58,9 +61,11 @@ $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/2_1_floorplan.odb $(call stamp,pdn)
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(call stamp,place)
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/logs/3_place.log flow/place.tcl
 	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) $(OPENROAD) -no_init -no_splash -gui -log $(FLOW_BUILD)/logs/3_place_image.log flow/image.tcl
+endif
 
 # the self-test also damages copies of the database, each of which must fail
-floorplan-check: $(FLOW_BUILD)/3_place.odb
+FLOORPLAN_DB ?= $(FLOW_BUILD)/3_place.odb
+floorplan-check: $(FLOORPLAN_DB)
 	$(OPENROAD) -no_init -no_splash -python -exit scripts/check_floorplan.py --odb $< --selftest
 
 clean-flow:

@@ -70,11 +70,14 @@ def check_shape(layout, report):
     return True
 
 
+# fill and decap cells (spacers) hold no logic and fill what placement left
+# free, so a routed database is counted without them
 def check_utilization(layout, report):
-    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in layout.block.getInsts())
+    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in layout.block.getInsts()
+               if inst.getMaster().getType() != "CORE_SPACER")
     utilization = 100 * area / layout.core_area
     report(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
-           f"{utilization:.1f}% of the L core, target {UTILIZATION:g} +/- {UTILIZATION_TOLERANCE:g}")
+           f"{utilization:.1f}% of the L core without fill and decap cells, target {UTILIZATION:g} +/- {UTILIZATION_TOLERANCE:g}")
 
 
 def check_notch(layout, report):

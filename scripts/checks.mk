@@ -1,18 +1,20 @@
 CHECKS_DB ?= $(FLOW_BUILD)/6_final.odb
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
 
 .PHONY: checks xprop scan-sim vt-share clock-report stall-report
 
 checks: xprop scan-sim vt-share clock-report stall-report
 
+XPROP_RUN = CHECKS_DIR=$(CHECKS_DIR) DESIGN_JSON=$(DESIGN_JSON) bash scripts/xprop_sim.sh
+
 xprop: $(FLOW_BUILD)/1_synth.v
-	bash scripts/xprop_sim.sh
-	bash scripts/xprop_sim.sh --selftest
-	bash scripts/xprop_sim.sh --netlist $(FLOW_BUILD)/1_synth.v
+	$(XPROP_RUN)
+	$(XPROP_RUN) --selftest
+	$(XPROP_RUN) --netlist $(FLOW_BUILD)/1_synth.v
 
 scan-sim: $(CHECKS_DB)
-	bash scripts/scan_shift_sim.sh $(CHECKS_DB)
-	bash scripts/scan_shift_sim.sh --selftest $(CHECKS_DB)
+	CHECKS_DIR=$(CHECKS_DIR) bash scripts/scan_shift_sim.sh $(CHECKS_DB)
+	CHECKS_DIR=$(CHECKS_DIR) bash scripts/scan_shift_sim.sh --selftest $(CHECKS_DB)
 
 # the self-test counts LVT against a limit of 0%, since a design without
 # SLVT cells cannot fail on its SLVT share

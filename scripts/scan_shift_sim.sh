@@ -3,7 +3,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-work=build/checks/scan
+work="${CHECKS_DIR:-build/checks}/scan"
 platform="${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7"
 mkdir -p "$work"
 

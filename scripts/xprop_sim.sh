@@ -3,7 +3,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-work=build/checks/xprop
+work="${CHECKS_DIR:-build/checks}/xprop"
 platform="${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7"
 mkdir -p "$work"
 
@@ -23,8 +23,9 @@ case "${1:-}" in
 esac
 
 rtl_files() {
-  if [ -f design.json ]; then
-    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'
+  local design="${DESIGN_JSON:-design.json}"
+  if [ -f "$design" ]; then
+    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design"
   else
     ls rtl/*.sv
   fi
