@@ -65,9 +65,15 @@ $(ECO_BUILD)/5_4_eco.odb: $(ECO_BUILD)/3_route.odb $(call eco_stamp,repair)
 	$(ECO_RUN) -log $(ECO_BUILD)/logs/eco_repair.log eco/repair.tcl
 	$(ECO_RUN) -log $(ECO_BUILD)/logs/eco_shift.log eco/shift.tcl || { rm -f $@; exit 1; }
 
-# fill, GDS, views and picture by the release's own stages
+# fill, GDS, views and picture by the release's own stages, then a
+# picture of the new cells
 eco1: $(ECO_BUILD)/5_4_eco.odb $(ECO_BUILD)/1_synth.v
 	$(ECO_MAKE) $(ECO_BUILD)/6_final.gds views picture
+	$(MAKE) $(ECO_BUILD)/reports/eco_cells.png
+
+$(ECO_BUILD)/reports/eco_cells.png: $(ECO_BUILD)/6_final.odb eco/image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(ECO_BUILD) $(OPENROAD) -no_init -no_splash -gui -exit \
+	  -log $(ECO_BUILD)/logs/eco_image.log eco/image.tcl
 
 eco1-checks: eco1
 	$(ECO_MAKE) -k checks floorplan-check views-check

@@ -9,13 +9,28 @@ and the Y slot p2 = j x dP2 + p1 in binary32. It is hardened flat on ASAP7 at
 1.125 GHz (889 ps) as the block `interp`, with `LANES` = 2, in an L-shaped
 outline with the sequencer in its northeast notch.
 
+**Release 1.1 (interface version 2), an ECO on release 1.0.1.** A word
+write to CONFLICTS now clears the replay count, STATUS bit 0 stays high
+until the cleared count is visible, and ID bits [15:8] read 0x02; nothing
+else at the ports changes (document "Interface of the interpolation unit",
+section AHB registers). The change is a functional ECO on release 1.0.1's
+routed database: release 1.0.1's sources and stage scripts stay as they are,
+the RTL, bench, model and vector changes are patches in `eco/`, and the ECO
+inserts 84 cells at the changed pins with no start cell moved, resized or
+removed. Sign-off state: in run eco1_01, on release 1.0.1's build, `signoff
+run signoff/interp_eco1.toml` passed every check but record, which needs a
+recorded row, and the frozen check then passed with the three new flops
+listed. The one-pass run of both releases from a new clone of commit 85199c2
+with an empty build folder (run eco1_02) is in progress, so release 1.1 is
+not yet signed off.
+
 **Release 1.0.1, signed off.** Its figures come from commit 4f7d6e5 (run
 route_07). In a new clone with an empty build folder, one `make signoff
 SIGNOFF_FLAGS=--record` ran every stage from synthesis, with no step by
 hand, and gave SIGNOFF PASS with every own check passing, and `signoff run
-signoff/interp.toml --release` on that build then gave SIGNOFF PASS. The
-commit that carries this README adds to 4f7d6e5 only documents and run
-records.
+signoff/interp.toml --release` on that build then gave SIGNOFF PASS.
+Release 1.1 changes none of its sources or stage scripts, so make still
+rebuilds it.
 
 Release 1.0 (commit 928da3e) did not rebuild from an empty build folder.
 Its run, route_06, kept the earlier stages of run route_05 and ran the
@@ -67,11 +82,46 @@ typical-only SRAM views with a 10% derate and are estimates.
 | clock skew, port skew (sign-off) | within sign-off's bars | 29.8 ps, 9.9 ps | route_07 |
 | DRC, LVS | clean | 0 markers judged, LVS passed | route_07 |
 
+## Release 1.1: the ECO
+
+`make eco1` applies `eco/rtl.patch` and `eco/bench.patch` to a copy of the
+sources in `build/eco1/src`, synthesizes the patched RTL, and runs the ECO on
+release 1.0.1's final database: `eco/place.tcl` inserts the new logic at
+the changed pins and legalizes it with every start cell locked,
+`eco/route.tcl` routes only the nets of new cells, `eco/repair.tcl` repairs
+around new cells only and `eco/shift.tcl` checks the shift mode. Fill, GDS,
+views and the picture then come from release 1.0.1's own stages, run on
+`build/eco1`. The specification's flow section says how the patch was
+found, and the design review table has the review of the change (rows V1
+to V12).
+
+![The ECO's cells in the southeast corner, run eco1_01](runs/eco_cells_eco1_01.png)
+
+The 84 cells of release 1.1 (highlighted) among release 1.0.1's cells in
+the southeast corner, where the AHB slave, the settings handshake and the
+conflict counter lie (`make eco1`).
+
+| Figure | Bound in `signoff/interp_eco1.toml` | Result | Run |
+|---|---|---|---|
+| cells added | at most 100 (84 for the patch, 16 for repair) | 84 (81 gates, 3 scan flops) | eco1_01 |
+| start cells removed, resized, moved | none | 0, 0, 0 | eco1_01 |
+| nets rerouted | at most 250 | 171 (151 on new cells, 20 moved by the router) | eco1_01 |
+| setup at SS, `func` | slack not negative | +4.9 ps (`cw_valid` input paths) | eco1_01 |
+| hold at SS and FF, `func` and `shift` | slack not negative | SS +19.1 ps, FF +5.3 ps | eco1_01 |
+| scan chains | eight, within 2% | 882 to 886 flops, spread 0.45% | eco1_01 |
+| clock skew, port skew (sign-off) | within sign-off's bars | 29.9 ps, 10.2 ps | eco1_01 |
+| memory clock lead at FF | 20 to 40 ps | 25.3 to 36.7 ps | eco1_01, clock report |
+| stall to every clock-gate enable, SS | met in the cycle it arrives | +57.6 ps to the register gates, +53.1 ps to the memory gates | eco1_01, stall report |
+| latency, cycles per wave | at most 17, 256 | 14, 256 | eco1_01, bench `workload` |
+| power, IR drop | IR at most 3% | 50.7 mW, 2.73% (estimates) | eco1_01 |
+
 ## Hand-off
 
-`make views` builds the views from the routed database into `build/views/`,
-and `make views-check` reads each back in OpenROAD. `doc/integration.rst`
-says what each holds.
+`make views` builds release 1.0.1's views from its routed database into
+`build/views/`, and `make eco1` builds release 1.1's into
+`build/eco1/views/`. `make views-check` reads each back in OpenROAD, and
+`make eco1-checks` does so for release 1.1. `doc/integration.rst` says what
+each holds.
 
 | View | File | Make target |
 |---|---|---|
@@ -116,7 +166,32 @@ Closed:
   the pins and the GDS, the Liberty views' supplies, the floorplan and
   chain check, and the read-back of every view.
 
+- Release 1.1 as an ECO on release 1.0.1's database (run eco1_01): the
+  patch covers every output and register whose function changed, the
+  equivalence and RTL checks pass on its netlist, the frozen check passes
+  with no start cell moved, resized or removed, and every own check passes
+  on its database. The change was reviewed before the RTL patch (design
+  review rows V1 to V12); that review also found a one-cycle window in
+  which release 1.0.1's STATUS bit 0 reads 0 while a setting transfer
+  starts, which release 1.1 closes.
+- The patched bench keeps every run of release 1.0.1's bench and adds the
+  run `clear`. The new cases fail on release 1.0.1's RTL, and release
+  1.0.1's bench fails on release 1.1's RTL only at its ID version checks
+  and at the STATUS read after the CONFLICTS writes that it expected to be
+  ignored (`runs/eco1_01.rst`).
+
 Open:
+- Release 1.1 is not yet signed off in one pass from a new clone (run
+  eco1_02 in progress).
+- The ECO's repair times the functional constraints with `scan_en` free,
+  which covers every scan link at SS and FF; the shift mode is checked by
+  `eco/shift.tcl` and by sign-off but has no repair of its own. It passed
+  with hold +8.7 ps at FF in the flow's session.
+- The cycle in which the compute domain applies a clear is not visible at
+  the ports. The bench checks exact counts where no replay can occur and
+  bounds in traffic, so a count of 1 for 0 after a replay in the clear's
+  own cycle would pass, and a clear in flight when a fabric reset starts is
+  not aimed (design review rows V11 and V12).
 - Two mutants survive: the pixel-buffer read clock enabled with no read,
   and a perspective multiplier stage reloaded unchanged. A bench check on
   the clock-gate enables was tried and is refused by sign-off's design
@@ -146,9 +221,11 @@ which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off's lock, design, bench, mutant and coverage checks, the own simulations at `LANES` 1 and 3, the flow through placement, sign-off's early check and the floorplan check |
+| `make ci` | the test command: model tests, sign-off's lock, design, bench, mutant and coverage checks, the ECO's patches applied and `interp_eco1`'s lock, design and bench checks, the own simulations at `LANES` 1 and 3, the flow through placement, sign-off's early check and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/interp/` |
-| `make signoff` | every stage to GDS, the views, the picture, the whole `signoff run` and then the own checks (about two hours and ten minutes on eight threads) |
+| `make signoff` | every stage of release 1.0.1 to GDS, the views and the picture, the ECO of release 1.1 with its views, the whole `signoff run` of `interp` and of `interp_eco1`, and the own checks on both databases |
+| `make eco1` | the patched copy of the sources, its synthesis, the ECO's stages on release 1.0.1's database, and release 1.1's GDS, views and pictures in `build/eco1/` |
+| `make eco1-checks` | the own checks and the views' read-back on release 1.1's database |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/` |
 | `make checks` | four-state simulation, scan shift through every chain, SLVT share, clock report with memory leads, stall report, LEF check, Liberty check |
 | `make views-check` | reads every view back in OpenROAD, each corner in a session of its own |
