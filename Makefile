@@ -22,8 +22,10 @@ model-test:
 function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
-# the ECO's patches apply, and its bench passes on the patched copy
+# the ECO's patches apply, and its model tests and bench pass on the
+# patched copy
 eco1-function: eco1-src
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests/test_model.py
 	$(SIGNOFF_ECO1) --only lock,design,bench --out build/signoff/eco1_function
 
 lanes:

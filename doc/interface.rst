@@ -14,8 +14,10 @@ implements both documents.
 ``LANES``.
 
 This document describes interface version 2, which the ID register reports.
-Version 2 adds the clearing of CONFLICTS by a write (see AHB registers), and
-version 1 differs from it only there and in ID.
+Version 2 adds the clearing of CONFLICTS by a write (see AHB registers).
+Version 1 differs from it there, in ID, and in STATUS bit 0, which read 0 in
+the first cycle of a setting transfer when CONFIG had meanwhile been written
+back to the applied value.
 
 Ports
 -----
