@@ -25,3 +25,4 @@ grt_04,global route,2,,,7061,243.648 x 152.280,,-0.4,-0.4,10.0,0,,16628,route_07
 route_07a,eco round 1 (stopped),2,57313,,7061,243.648 x 152.280,53.7,14.0,0,0.5,0,,,route_07.rst
 route_07,sign-off,2,57313,58470,7061,243.648 x 152.280,53.7,7.6,0,5.3,0,0,16632,route_07.rst
 eco1_01,eco sign-off,2,57175,58554,7064,243.648 x 152.280,53.7,4.9,0,5.3,0,0,16640,eco1_01.rst
+eco1_02,sign-off,2,57175,58554,7064,243.648 x 152.280,53.7,4.9,0,5.3,0,0,16640,eco1_02.rst

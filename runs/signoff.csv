@@ -14,3 +14,18 @@ interp,setup_slack_ns,0.007633
 interp,synth_cells,57313
 interp,timed_endpoints,31342
 interp,wire_length_um,298443
+interp_eco1,bench_latency_cycles,14
+interp_eco1,bench_wave_cycles,256
+interp_eco1,cell_area_um2,7815.68
+interp_eco1,core_area_um2,36252.2
+interp_eco1,die_area_um2,37102.7
+interp_eco1,excepted_endpoints,156
+interp_eco1,exceptions,15
+interp_eco1,hold_slack_ns,0.005271
+interp_eco1,max_delays_ns,2.889
+interp_eco1,period_ns,0.889
+interp_eco1,power_mw,50.7146
+interp_eco1,setup_slack_ns,0.004866
+interp_eco1,synth_cells,57175
+interp_eco1,timed_endpoints,31354
+interp_eco1,wire_length_um,299049

@@ -9,20 +9,26 @@ and the Y slot p2 = j x dP2 + p1 in binary32. It is hardened flat on ASAP7 at
 1.125 GHz (889 ps) as the block `interp`, with `LANES` = 2, in an L-shaped
 outline with the sequencer in its northeast notch.
 
-**Release 1.1 (interface version 2), an ECO on release 1.0.1.** A word
-write to CONFLICTS now clears the replay count, STATUS bit 0 stays high
-until the cleared count is visible, and ID bits [15:8] read 0x02; nothing
-else at the ports changes (document "Interface of the interpolation unit",
-section AHB registers). The change is a functional ECO on release 1.0.1's
-routed database: release 1.0.1's sources and stage scripts stay as they are,
-the RTL, bench, model and vector changes are patches in `eco/`, and the ECO
-inserts 84 cells at the changed pins with no start cell moved, resized or
-removed. Sign-off state: in run eco1_01, on release 1.0.1's build, `signoff
-run signoff/interp_eco1.toml` passed every check but record, which needs a
-recorded row, and the frozen check then passed with the three new flops
-listed. The one-pass run of both releases from a new clone of commit 85199c2
-with an empty build folder (run eco1_02) is in progress, so release 1.1 is
-not yet signed off.
+**Release 1.1 (interface version 2), an ECO on release 1.0.1, signed
+off.** A word write to CONFLICTS now clears the replay count, STATUS bit 0
+stays high until the cleared count is visible, and ID bits [15:8] read
+0x02; nothing else at the ports changes (document "Interface of the
+interpolation unit", section AHB registers). The change is a functional
+ECO on release 1.0.1's routed database: release 1.0.1's sources and stage
+scripts stay as they are, the RTL, bench, model and vector changes are
+patches in `eco/`, and the ECO inserts 84 cells at the changed pins with no
+start cell moved, resized or removed.
+
+One `make signoff SIGNOFF_FLAGS=--record` in a new clone of commit 85199c2
+with an empty build folder (run eco1_02) rebuilt release 1.0.1 byte for
+byte as run route_07, ran the ECO on it, and gave SIGNOFF PASS for both
+`interp` and `interp_eco1`, with every own check passing on both databases,
+in one pass (exit 0 after 9,682 s). `signoff run --release` on that build
+then gave SIGNOFF PASS for each configuration (28 and 29 checks passed).
+The commit that carries this README adds to 85199c2 documents, run records,
+the picture of the ECO's cells with its make rule, and a fix to the model
+and model tests of the patched copy, which CI now runs and `make signoff`
+does not read.
 
 **Release 1.0.1, signed off.** Its figures come from commit 4f7d6e5 (run
 route_07). In a new clone with an empty build folder, one `make signoff
@@ -95,25 +101,31 @@ views and the picture then come from release 1.0.1's own stages, run on
 found, and the design review table has the review of the change (rows V1
 to V12).
 
-![The ECO's cells in the southeast corner, run eco1_01](runs/eco_cells_eco1_01.png)
+![The ECO's cells in the southeast corner, run eco1_02](runs/eco_cells_eco1_02.png)
 
 The 84 cells of release 1.1 (highlighted) among release 1.0.1's cells in
 the southeast corner, where the AHB slave, the settings handshake and the
 conflict counter lie (`make eco1`).
 
-| Figure | Bound in `signoff/interp_eco1.toml` | Result | Run |
-|---|---|---|---|
-| cells added | at most 100 (84 for the patch, 16 for repair) | 84 (81 gates, 3 scan flops) | eco1_01 |
-| start cells removed, resized, moved | none | 0, 0, 0 | eco1_01 |
-| nets rerouted | at most 250 | 171 (151 on new cells, 20 moved by the router) | eco1_01 |
-| setup at SS, `func` | slack not negative | +4.9 ps (`cw_valid` input paths) | eco1_01 |
-| hold at SS and FF, `func` and `shift` | slack not negative | SS +19.1 ps, FF +5.3 ps | eco1_01 |
-| scan chains | eight, within 2% | 882 to 886 flops, spread 0.45% | eco1_01 |
-| clock skew, port skew (sign-off) | within sign-off's bars | 29.9 ps, 10.2 ps | eco1_01 |
-| memory clock lead at FF | 20 to 40 ps | 25.3 to 36.7 ps | eco1_01, clock report |
-| stall to every clock-gate enable, SS | met in the cycle it arrives | +57.6 ps to the register gates, +53.1 ps to the memory gates | eco1_01, stall report |
-| latency, cycles per wave | at most 17, 256 | 14, 256 | eco1_01, bench `workload` |
-| power, IR drop | IR at most 3% | 50.7 mW, 2.73% (estimates) | eco1_01 |
+Figures are from run eco1_02 (commit 85199c2); run eco1_01 on release
+1.0.1's build gave the same database. Memory-related figures are estimates,
+as above.
+
+| Figure | Bound in `signoff/interp_eco1.toml` | Result |
+|---|---|---|
+| cells added | at most 100 (84 for the patch, 16 for repair) | 84 (81 gates, 3 scan flops) |
+| start cells removed, resized, moved | none | 0, 0, 0 |
+| nets rerouted | at most 250 | 171 (151 on new cells, 20 moved by the router) |
+| setup at SS, `func` | slack not negative | +4.9 ps (`cw_valid` input paths, whose port reference register moved; the paths are unchanged) |
+| hold at SS and FF, `func` and `shift` | slack not negative | SS +19.1 ps, FF +5.3 ps |
+| scan chains | eight, within 2% | 882 to 886 flops, spread 0.45% |
+| clock skew, port skew (sign-off) | within sign-off's bars | 29.9 ps, 10.2 ps |
+| memory clock lead at FF | 20 to 40 ps | 25.3 to 36.7 ps (clock report) |
+| stall to every clock-gate enable, SS | met in the cycle it arrives | +57.6 ps to the register gates, +53.1 ps to the memory gates (stall report) |
+| latency, cycles per wave | at most 17, 256 | 14, 256 (bench `workload`) |
+| coverage, mutants | sign-off's bars | lines 100%, branches 99.3%; 93.3% and 100% caught |
+| power, IR drop | IR at most 3% | 50.7 mW, 2.73% (estimates) |
+| DRC, LVS | clean | 0 markers judged, LVS passed |
 
 ## Hand-off
 
@@ -166,7 +178,8 @@ Closed:
   the pins and the GDS, the Liberty views' supplies, the floorplan and
   chain check, and the read-back of every view.
 
-- Release 1.1 as an ECO on release 1.0.1's database (run eco1_01): the
+- Release 1.1 as an ECO on release 1.0.1's database (runs eco1_01 and
+  eco1_02), signed off in one pass together with release 1.0.1: the
   patch covers every output and register whose function changed, the
   equivalence and RTL checks pass on its netlist, the frozen check passes
   with no start cell moved, resized or removed, and every own check passes
@@ -181,8 +194,6 @@ Closed:
   ignored (`runs/eco1_01.rst`).
 
 Open:
-- Release 1.1 is not yet signed off in one pass from a new clone (run
-  eco1_02 in progress).
 - The ECO's repair times the functional constraints with `scan_en` free,
   which covers every scan link at SS and FF; the shift mode is checked by
   `eco/shift.tcl` and by sign-off but has no repair of its own. It passed
