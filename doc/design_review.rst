@@ -407,8 +407,11 @@ review's findings with the fix that followed.
      - The M6 to M8 straps are a setting with release 1.0.1's as the
        default. The grade doubles the density of M6, M7 and M8 and keeps
        M5 and M9; the track cost is stated.
-     - release 1.0.1 rebuilt byte for byte in the one-pass run; the
-       grade's global-route overflow and sign-off's DRC
+     - release 1.0.1 rebuilt byte for byte through placement with the
+       settings in place, and in the one-pass run with run route_07's
+       figures at every stage and the same recorded sign-off figures (run
+       fast_02); the grade's global route without overflow and sign-off's
+       DRC
    * - G5
      - The SLVT count was not defined, and nothing in the flow watched it.
        A design in which every datapath cell fails by 56 ps needs about

@@ -659,6 +659,40 @@ standard cells, flops included and fill, taps and decaps left out, as the
 project's SLVT share check counts them. Each repair stage prints the share,
 and the unit count gives it for each unit.
 
+Measured in run fast_02 on the final database: 104 SLVT cells of 58,507,
+0.18%, all picked by setup repair, 21 in the tree stage and 83 at global
+route. Placed timing with LVT alone was -26.3 ps, within the 42 ps that
+the grade allows before the tree, so no class of paths needed SLVT flops,
+clock gates, clock buffers or stall tree cells, and none has any.
+
+.. list-table:: SLVT cells by unit, run fast_02
+   :header-rows: 1
+
+   * - Unit
+     - Placed cells
+     - SLVT cells
+   * - Clause front end and stall control
+     - 2,897
+     - 9
+   * - Perspective unit
+     - 13,488
+     - 8
+   * - Pixel buffer and tags
+     - 2,725
+     - 0
+   * - Parameter cache
+     - 5,187
+     - 9
+   * - Slot datapaths
+     - 28,171
+     - 38
+   * - AHB slave and crossings
+     - 588
+     - 0
+   * - repair and split buffers outside the units
+     - 2,230
+     - 40
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -706,6 +740,41 @@ An analysis of the grid variants with the flow's own tools was attempted
 before the run and gave no usable baseline, so the choice rests on the
 measured distribution of the drop, and sign-off's analysis of the grade
 gives the result.
+
+Measured by sign-off in run fast_02, on the workload at 833 ps: 52.8 mW,
+of which 23.2 mW in the memories and 1.0 mW leakage at TT (0.9 mW of it in
+the memories' views), and a worst static drop of 7.8 mV (1.11%) on ``VDD``
+and 9.8 mV (1.39%) on ``VSS``. The trial on release 1.1's grid dropped
+2.85% on ``VDD`` with nearly the same power (run fast_trial_01), so the
+denser straps below M9 more than halved the drop, and the grade keeps 1.6
+points of margin to the limit. With 0.18% of the cells in SLVT, the
+leakage and the power stayed near release 1.1's and well under the
+estimate above, which assumed the cap of 32%. These figures rest on the
+memories' estimated power and typical-only views and are estimates.
+
+Flow of the grade
+~~~~~~~~~~~~~~~~~
+
+``make fast`` runs release 1.0.1's stages in ``build/fast`` with the
+grade's settings, and ``make signoff`` runs it beside release 1.0.1's
+flow: the release's sessions at eight threads and the grade's at seven, so
+that the two fit the machine's fifteen cores, each at a pinned count so
+that each repeats. Release 1.0.1 built with the settings' defaults gave
+the same synthesized netlist and the same floorplan, grid and placement
+databases, byte for byte, as before the settings existed.
+
+The ECO stage keeps the hold paths from the ``scan_in`` ports a margin of
+15 ps at SS and FF in the grade, and none in release 1.0.1, with a delay
+cell at the flop where the repair leaves less. Sign-off times an input port
+from a reference register that it picks one corner at a time, and in the
+trial it picked for ``scan_in[4]`` a register whose early clock came 55 ps
+before the capturing flop's late clock, where the flow's session, with
+both corners loaded, found +7.2 ps (run fast_trial_01). The margin was
+first given to every input port. That placed 202 delay cells on paths that
+met hold by less than the margin, took setup at SS to -2.8 ps and stopped
+the next repair (run fast_01), so it stays on the scan inputs, the only
+inputs without a register-to-register budget behind them in the
+functional mode.
 
 Verification
 ------------

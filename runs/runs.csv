@@ -26,3 +26,8 @@ route_07a,eco round 1 (stopped),2,57313,,7061,243.648 x 152.280,53.7,14.0,0,0.5,
 route_07,sign-off,2,57313,58470,7061,243.648 x 152.280,53.7,7.6,0,5.3,0,0,16632,route_07.rst
 eco1_01,eco sign-off,2,57175,58554,7064,243.648 x 152.280,53.7,4.9,0,5.3,0,0,16640,eco1_01.rst
 eco1_02,sign-off,2,57175,58554,7064,243.648 x 152.280,53.7,4.9,0,5.3,0,0,16640,eco1_02.rst
+fast_trial_01,place (1.2 GHz grade LVT only),2,57182,,7064,243.648 x 152.280,54.0,-14.0,-185.9,,,,,fast_trial_01.rst
+fast_trial_01,sign-off (1.2 GHz grade trial),2,57182,58507,7064,243.648 x 152.280,54.0,,,-5.1,0,0,,fast_trial_01.rst
+fast_01,sign-off (1.2 GHz grade),2,57175,58507,7064,243.648 x 152.280,,6.2,0,6.3,0,0,,fast_01.rst
+fast_02,place (1.2 GHz grade LVT only),2,57175,,7064,243.648 x 152.280,,-26.3,-201.7,19.5,,,,fast_02.rst
+fast_02,sign-off (1.2 GHz grade),2,57175,58507,7064,243.648 x 152.280,,6.2,0,6.3,0,0,,fast_02.rst

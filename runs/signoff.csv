@@ -29,3 +29,18 @@ interp_eco1,setup_slack_ns,0.004866
 interp_eco1,synth_cells,57175
 interp_eco1,timed_endpoints,31354
 interp_eco1,wire_length_um,299049
+interp_fast,bench_latency_cycles,14
+interp_fast,bench_wave_cycles,256
+interp_fast,cell_area_um2,7809.16
+interp_fast,core_area_um2,36252.2
+interp_fast,die_area_um2,37102.7
+interp_fast,excepted_endpoints,156
+interp_fast,exceptions,15
+interp_fast,hold_slack_ns,0.006337
+interp_fast,max_delays_ns,2.833
+interp_fast,period_ns,0.833
+interp_fast,power_mw,52.7673
+interp_fast,setup_slack_ns,0.006225
+interp_fast,synth_cells,57175
+interp_fast,timed_endpoints,31350
+interp_fast,wire_length_um,295313

@@ -111,3 +111,16 @@ liberty-check: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib 
 	$(PYTHON) scripts/check_liberty.py --lef $(VIEWS_DIR)/$(DESIGN_TOP).lef \
 	  --lib $(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib --lib $(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib \
 	  --raw $(FLOW_BUILD)/7_model_ss.lib --raw $(FLOW_BUILD)/7_model_ff.lib --selftest --work $(CHECKS_DIR)/liberty
+
+# worst slack of each class of paths, setup at SS and hold at FF, for the
+# run records; a report, not one of the checks, that fails only when it
+# cannot report
+.PHONY: path-classes
+path-classes: $(CHECKS_DB) $(FLOW_LIBS)
+	@mkdir -p $(CHECKS_DIR)
+	for corner in ss ff; do \
+	  REPORT_CORNER=$$corner REPORT_DB=$(CHECKS_DB) REPORT_DIR=$(CHECKS_DIR) $(REPORT_RUN) scripts/path_classes.tcl \
+	    > $(CHECKS_DIR)/path_classes_$$corner.log 2>&1 || { grep "^path_classes" $(CHECKS_DIR)/path_classes_$$corner.log; exit 1; }; \
+	  grep -q "^path_classes: done" $(CHECKS_DIR)/path_classes_$$corner.log || { echo "path_classes: FAIL, no end line at $$corner"; exit 1; }; \
+	  grep "^path_classes" $(CHECKS_DIR)/path_classes_$$corner.log; \
+	done

@@ -7,26 +7,39 @@ barycentrics of each pixel, a two-bank parameter cache of six SRAMs holds the
 plane coefficients, and for each lane the X slot computes p1 = i x dP1 + P0
 and the Y slot p2 = j x dP2 + p1 in binary32. It is hardened flat on ASAP7 at
 1.125 GHz (889 ps) as the block `interp`, with `LANES` = 2, in an L-shaped
-outline with the sequencer in its northeast notch.
+outline with the sequencer in its northeast notch, and in a 1.2 GHz grade
+(833 ps) that drops into the same place.
 
-**Release 2.0, the 1.2 GHz grade of release 1.1: built and run through
-sign-off once, not yet signed off in one pass.** It has release 1.1's
-function and cycle behaviour at every port with `clk` at 833 ps, built
-afresh from synthesis in release 1.0.1's outline, pins and macro places, so
-that its LEF differs from release 1.1's only in its obstructions (document
-"Interpolation unit specification", section 1.2 GHz grade). Its flow is
-release 1.0.1's stages with the grade's settings (`make fast`, build folder
-`build/fast`): the grade's constraints, SLVT beside LVT for setup repair
-only, the fixed outline, M6 to M8 power straps at twice the density, and a
-hold margin on the scan inputs. Its figures come from run fast_01 on
-commit 958d26d, a `make fast` whose stages ran in one build folder and
-were restarted twice at the ECO stage, followed by one `signoff run
-signoff/interp_fast.toml`: 28 checks passed and only the record check failed, since the grade has no recorded row yet (SIGNOFF FAIL on record alone; setup +6.2 ps, hold +6.3 ps, 52.8 mW, 104 SLVT cells, 0.18%). The one `make signoff` from a new
-clone that rebuilds all three configurations in one pass has not run yet,
-so no configuration is signed off at this commit by that pass; releases
-1.0.1 and 1.1 stay signed off by run eco1_02 (commit 85199c2), and this
-commit leaves their synthesis, floorplan, grid and placement byte for byte
-as they were (checked by a rebuild through placement).
+**Release 2.0, the 1.2 GHz grade of release 1.1: signed off.** It has
+release 1.1's function and cycle behaviour at every port with `clk` at
+833 ps, built afresh from synthesis in release 1.0.1's outline, pins and
+macro places, so that its LEF differs from release 1.1's only in its
+obstructions (document "Interpolation unit specification", section 1.2 GHz
+grade). Its flow is release 1.0.1's stages with the grade's settings (`make
+fast`, build folder `build/fast`): the grade's constraints, SLVT beside LVT
+for setup repair only, the fixed outline, M6 to M8 power straps at twice
+the density, and a hold margin on the scan inputs. No RTL change was
+needed.
+
+One `make signoff SIGNOFF_FLAGS=--record JOBS=8` in a new clone of commit
+709eec7 with an empty build folder (run fast_02) built release 1.0.1, its
+ECO to release 1.1 and, beside them, the grade, each from synthesis with
+no step by hand, and gave SIGNOFF PASS for `interp` (27 checks passed),
+`interp_eco1` (28) and `interp_fast` (27), with every own check passing on
+the three databases, in one pass (exit 0 after 23,699 s). `signoff run --release` on
+that build then gave SIGNOFF PASS for each configuration (28, 29 and
+28 checks passed). Releases 1.0.1 and 1.1 rebuilt with their
+recorded sign-off figures unchanged. The lock check is not applicable in a
+clone outside the project's folder; in the project's folder it passes for
+the three configurations. The commit that carries this README adds to
+709eec7 documents, run records, the layout picture and a path report
+script with its make target, which `make signoff` does not run.
+
+| Configuration | Release | State at this commit | Run, commit |
+|---|---|---|---|
+| `interp_fast` | 2.0, 1.2 GHz grade | SIGNOFF PASS, release check passed | fast_02, 709eec7 |
+| `interp_eco1` | 1.1, ECO on 1.0.1 | SIGNOFF PASS, release check passed | fast_02, 709eec7 (first eco1_02, 85199c2) |
+| `interp` | 1.0.1 | SIGNOFF PASS, release check passed | fast_02, 709eec7 (first route_07, 4f7d6e5) |
 
 **Release 1.1 (interface version 2), an ECO on release 1.0.1, signed
 off.** A word write to CONFLICTS now clears the replay count, STATUS bit 0
@@ -76,7 +89,41 @@ and fill hidden. The six parameter-cache memories line the north edge, the
 pixel buffer sits at the bend, and the legend fills the northeast notch kept
 for the sequencer. Clock-tree cells are only outlined.
 
-## Targets and results
+## Release 2.0: the 1.2 GHz grade
+
+![Placed cells by unit, release 2.0, run fast_02](runs/units_fast_02.png)
+
+Placed cells of the grade by unit (`make fast`), drawn as for release
+1.0.1 below: the same memory row, bend and notch.
+
+Figures are from run fast_02 (`make signoff` on commit 709eec7). Timing is
+sign-off's, on parasitics extracted from the routed layout, with 5% OCV.
+Memory-related figures rest on the typical-only SRAM views and are
+estimates. The worst paths of each class, before and after, are in
+`runs/fast_02.rst`.
+
+| Target | Requirement | Result | Source |
+|---|---|---|---|
+| compute clock, setup at SS | 833 ps, slack not negative | +6.2 ps (`pix_valid` input paths into the pixel skid buffer); register paths +16.4 ps in the project's path report | sign-off; `make path-classes` |
+| hold at SS, TT and FF, `func` and `shift` | slack not negative | SS +22.2 ps, FF +6.3 ps (a pixel-buffer memory pin) | sign-off |
+| scan shift at 100 MHz | slack not negative | setup +4.91 ns, hold as above | sign-off |
+| placed timing at SS before the tree, LVT only | within 5% of the period (42 ps) | -26.3 ps | placement stage |
+| stall to every clock-gate enable, SS | met in the cycle it arrives | +45.4 ps to 429 register gates, +42.3 ps to the 8 memory gates | stall report |
+| register skew of `clk` | at most 40 ps at SS and FF | 32.3 ps at SS, 28.4 ps at FF | clock report |
+| memory clock lead over input registers at FF | 20 to 40 ps | 23.5 to 37.2 ps (mean of each memory's input registers) | clock report |
+| latency, cycles per wave | at most 17, 256 | 14, 256 | sign-off, bench `workload` at 833 ps |
+| SLVT share | at most 32% | 0.18% (104 of 58,507 cells), all from setup repair; no flop, clock gate, clock cell or stall tree cell | SLVT share check, unit count |
+| outline, pins, macros | release 1.0.1's L, pins and macro places | same; die 37,102.7 um2 | floorplan check against release 1.0.1, LEF check against release 1.1 |
+| scan chains | eight, within 2% | 883 flops each, spread 0% | floorplan and chain check |
+| static IR drop | at most 3% per rail | `VDD` 1.11% (7.8 mV), `VSS` 1.39% (9.8 mV), estimate | sign-off |
+| power on the sustained workload | none stated | 52.8 mW, of which 23.2 mW memories, 6.6 mW clock and 1.0 mW leakage, estimate | sign-off |
+| placed cells | about 52,000 | 58,507 (57,175 synthesized) | sign-off |
+| clock slew at registers, TT | at most 60 ps (sign-off) | 58.9 ps | sign-off |
+| clock skew, port skew (sign-off) | within sign-off's bars | 32.3 ps, 12.0 ps | sign-off |
+| signal layers | M1 to M7, M8 and M9 for power | met | sign-off |
+| DRC, LVS | clean | 0 markers judged, LVS passed | sign-off |
+
+## Targets and results, the 1.125 GHz grade
 
 Figures are from `make signoff SIGNOFF_FLAGS=--record` on commit 4f7d6e5
 (run route_07) unless a row says otherwise. Timing is sign-off's, on
@@ -167,7 +214,25 @@ each holds.
 
 ## Closed and open
 
-Closed:
+Closed, release 2.0:
+- The 1.2 GHz grade built afresh from synthesis of release 1.1's patched
+  sources at 833 ps, in release 1.0.1's outline, pins and macro places,
+  with no RTL change: placed timing with LVT alone within 5% of the period
+  (-26.3 ps), then closed by the tree stage, global route and two ECO
+  rounds on the routed database with 104 SLVT cells (0.18%), all picked by
+  setup repair (runs fast_trial_01, fast_01, fast_02).
+- The grid below M9 at twice the density, which took the static drop on
+  `VDD` from 2.85% on release 1.1's grid to 1.11% (estimates).
+- The flow's settings as variables whose defaults rebuild release 1.0.1
+  (run fast_02 printed route_07's figures line for line), and `make
+  signoff` building the three configurations in one pass.
+- Design review rows G1 to G7 on the grade's section of the specification.
+- Sign-off of the grade with releases 1.0.1 and 1.1 in one `make signoff`
+  from a new clone and an empty build folder, every own check passing on
+  the three databases, and the release check passing for each (run
+  fast_02).
+
+Closed, releases 1.0.1 and 1.1:
 - Specification, interface, arithmetic, review and integration documents
   (`doc/`), with the clock tree, its skew target and the decap placement.
 - Reference model (`model/`), 132 tests; reciprocal checked over all 2^23
@@ -212,7 +277,27 @@ Closed:
   and at the STATUS read after the CONFLICTS writes that it expected to be
   ignored (`runs/eco1_01.rst`).
 
-Open:
+Open, release 2.0:
+- The ECO stage keeps an extra hold margin (15 ps) on the `scan_in` ports
+  only, because sign-off picks the port budgets' reference register by its
+  own rule; the other inputs rely on the flow's own timing agreeing with
+  sign-off's, which it did in runs fast_01 and fast_02 but is not proved.
+- Placed timing was -26.3 ps on the strengthened grid against -14.0 ps in
+  the trial on release 1.1's grid; the cause was not examined. The stall
+  kept +42.3 ps to the memory gates where +16 ps was expected; that
+  difference was not traced either (run fast_02).
+- Power and IR drop rest on the memories' estimated power and typical-only
+  views. An analysis of grid variants before the run gave no usable
+  baseline, so the grid was chosen from release 1.1's measured drop.
+- The grade's views have not been timed in a chip, as for the other
+  releases.
+- The one pass took 23,699 s, over the five hours aimed at. The builds
+  ran side by side and ended after about four hours, but the three
+  `signoff run` of `make signoff` run one after another, and runs made by
+  hand on the same machine at the same time (an early sign-off of the
+  grade, the release checks, the path reports) slowed them.
+
+Open, releases 1.0.1 and 1.1:
 - The ECO's repair times the functional constraints with `scan_en` free,
   which covers every scan link at SS and FF; the shift mode is checked by
   `eco/shift.tcl` and by sign-off but has no repair of its own. It passed
@@ -251,11 +336,14 @@ which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off's lock, design, bench, mutant and coverage checks, the ECO's patches applied and `interp_eco1`'s lock, design and bench checks, the own simulations at `LANES` 1 and 3, the flow through placement, sign-off's early check and the floorplan check |
+| `make ci` | the test command: model tests, sign-off's lock, design, bench, mutant and coverage checks, the ECO's patches applied and `interp_eco1`'s lock, design and bench checks, `interp_fast`'s lock check (the grade's RTL is release 1.1's), the own simulations at `LANES` 1 and 3, the flow through placement, sign-off's early check and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/interp/` |
-| `make signoff` | every stage of release 1.0.1 to GDS, the views and the picture, the ECO of release 1.1 with its views, the whole `signoff run` of `interp` and of `interp_eco1`, and the own checks on both databases |
+| `make signoff` | every stage of release 1.0.1 to GDS, the views and the picture, the ECO of release 1.1 with its views, and beside them the 1.2 GHz grade to GDS with its views; the whole `signoff run` of `interp`, `interp_eco1` and `interp_fast`, and the own checks on the three databases |
 | `make eco1` | the patched copy of the sources, its synthesis, the ECO's stages on release 1.0.1's database, and release 1.1's GDS, views and pictures in `build/eco1/` |
 | `make eco1-checks` | the own checks and the views' read-back on release 1.1's database |
+| `make fast` | the 1.2 GHz grade from the patched copy of the sources to GDS, views and picture in `build/fast/`; `make fast-place`, `fast-cts` and so on run one stage |
+| `make fast-checks` | the own checks, the floorplan check against release 1.0.1 and the views' read-back on the grade's database |
+| `make path-classes` | worst slack by class of paths, setup at SS and hold at FF, on extracted parasitics (`make fast-path-classes` for the grade); a report for the run records, not a check |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/` |
 | `make checks` | four-state simulation, scan shift through every chain, SLVT share, clock report with memory leads, stall report, LEF check, Liberty check |
 | `make views-check` | reads every view back in OpenROAD, each corner in a session of its own |
