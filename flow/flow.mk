@@ -15,10 +15,11 @@ FLOW_FUNC_SDC ?= constraints/func.sdc
 FLOW_OUTLINE ?=
 FLOW_GRID_STRAPS ?=
 FLOW_PORT_HOLD_MARGIN ?= 0
+FLOW_SPARE_PITCH ?=
 FLOW_PLACE_THREADS ?= 4
 FLOW_BACKEND_THREADS ?= 8
-export FLOW_VT FLOW_FUNC_SDC FLOW_OUTLINE FLOW_GRID_STRAPS FLOW_PORT_HOLD_MARGIN FLOW_PLACE_THREADS FLOW_BACKEND_THREADS
-FLOW_SETTINGS = vt $(FLOW_VT); sdc $(FLOW_FUNC_SDC); outline $(FLOW_OUTLINE); grid $(FLOW_GRID_STRAPS); port hold $(FLOW_PORT_HOLD_MARGIN); threads $(FLOW_PLACE_THREADS) $(FLOW_BACKEND_THREADS)
+export FLOW_VT FLOW_FUNC_SDC FLOW_OUTLINE FLOW_GRID_STRAPS FLOW_PORT_HOLD_MARGIN FLOW_SPARE_PITCH FLOW_PLACE_THREADS FLOW_BACKEND_THREADS
+FLOW_SETTINGS = vt $(FLOW_VT); sdc $(FLOW_FUNC_SDC); outline $(FLOW_OUTLINE); grid $(FLOW_GRID_STRAPS); port hold $(FLOW_PORT_HOLD_MARGIN); threads $(FLOW_PLACE_THREADS) $(FLOW_BACKEND_THREADS)$(if $(FLOW_SPARE_PITCH),; spares $(FLOW_SPARE_PITCH))
 
 # run-time copies of the liberty, unzipped
 FLOW_LIBS := $(foreach corner,SS FF,$(foreach vt,$(FLOW_VT),$(addprefix $(FLOW_BUILD)/lib/asap7sc7p5t_, \
@@ -44,7 +45,7 @@ OPENROAD_RUN = $(FLOW_ENV) $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW
 STAMP_synth = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/settings.tcl
 STAMP_floorplan = flow/floorplan.tcl flow/settings.tcl
 STAMP_pdn = flow/pdn.tcl flow/settings.tcl
-STAMP_place = flow/place.tcl flow/scan.tcl flow/stall.tcl flow/image.tcl flow/settings.tcl $(FLOW_FUNC_SDC)
+STAMP_place = flow/place.tcl flow/scan.tcl flow/stall.tcl flow/spares.tcl flow/image.tcl flow/settings.tcl $(FLOW_FUNC_SDC)
 stamp = $(FLOW_BUILD)/stamps/$(1).md5
 
 $(FLOW_BUILD)/stamps/%.md5: FORCE

@@ -44,6 +44,12 @@ puts "stall: $stall_sinks sinks, $stall_buffers buffers in $stall_levels levels"
 set_dont_touch [get_cells stall_*]
 set_dont_touch [get_nets stall_*]
 
+# spare cells for metal-only fixes, out of the chains and the clock tree
+if {$spare_pitch ne ""} {
+  source flow/spares.tcl
+  place_spares $spare_pitch
+}
+
 # the root net from the port buffer too, for this repair only; with the
 # SLVT cells loaded the repair buffered it, which a dont_touch leaf stops
 # with RSZ-3006. Later repairs stop on a dont_touch net (ODB-0373)
@@ -55,6 +61,9 @@ estimate_parasitics -placement
 repair_design
 unset_dont_touch $stall_root
 detailed_placement
+if {$spare_pitch ne ""} {
+  hold_spares
+}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

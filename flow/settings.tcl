@@ -9,6 +9,8 @@ set outline [flow_setting FLOW_OUTLINE {}]
 # power straps over the cells on M6 to M8: width, spacing to the other rail's
 # strap, and pitch of each layer
 set grid_straps [flow_setting FLOW_GRID_STRAPS {M6 {0.288 5.112 10.8} M7 {0.544 10.256 21.6} M8 {1.6 3.8 10.8}}]
+# pitch of the spare-cell grid in um; none without it
+set spare_pitch [flow_setting FLOW_SPARE_PITCH {}]
 set threads [flow_setting FLOW_PLACE_THREADS 4]
 set backend_threads [flow_setting FLOW_BACKEND_THREADS 8]
 
