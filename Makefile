@@ -4,9 +4,10 @@ JOBS ?= 8
 SIGNOFF := signoff run signoff/interp.toml -j $(JOBS)
 SIGNOFF_ECO1 := signoff run signoff/interp_eco1.toml -j $(JOBS)
 SIGNOFF_FAST := signoff run signoff/interp_fast.toml -j $(JOBS)
+SIGNOFF_FAST_SPARES := signoff run signoff/interp_fast_spares.toml -j $(JOBS)
 
-.PHONY: all ci test model-test bench function eco1-function fast-function early lanes model signoff signoff-builds \
-  release-builds views clean
+.PHONY: all ci ci-checks ci-flow test model-test bench function eco1-function fast-function fast-spares-function early lanes \
+  model signoff signoff-release-lane signoff-spares-lane release-builds views clean
 
 all: place
 
@@ -16,8 +17,15 @@ include scripts/checks.mk
 include eco/eco.mk
 include flow/fast.mk
 
-# checks run on every landing
-ci: model-test function eco1-function fast-function lanes place early floorplan-check
+# checks run on every landing, the simulations beside the flow
+ci:
+	$(MAKE) -j2 ci-checks ci-flow
+
+ci-checks:
+	$(MAKE) model-test function eco1-function fast-function fast-spares-function lanes
+
+ci-flow:
+	$(MAKE) place early floorplan-check
 
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -35,6 +43,9 @@ eco1-function: eco1-src
 fast-function: eco1-src
 	$(SIGNOFF_FAST) --only lock --out build/signoff/fast_function
 
+fast-spares-function: eco1-src
+	$(SIGNOFF_FAST_SPARES) --only lock --out build/signoff/fast_spares_function
+
 lanes:
 	bash scripts/lanes_sim.sh
 
@@ -48,25 +59,32 @@ model:
 clean:
 	rm -rf build/*
 
-# the whole sign-off: every stage of release 1.0.1 to GDS and the views, the
-# ECO of release 1.1 on its database, the 1.2 GHz grade beside them, the
-# command on all three, and the project's own checks on the three databases;
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# the whole sign-off in two lanes side by side, each at a pinned thread
+# count: release 1.0.1 and its ECO to release 1.1 at eight threads, release
+# 2.1 at seven. Each lane builds, runs the command on its databases and then
+# the own checks, which run even when the command fails. Release 2.0 is not
+# built here, since release 2.1 replaces it for tape-out; make fast rebuilds
+# it. SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
-# the own checks run even when the command fails, and either failing fails
-signoff: signoff-builds
+signoff:
+	@mkdir -p build/signoff
+	$(MAKE) -j2 -k signoff-release-lane signoff-spares-lane
+
+signoff-release-lane: release-builds
 	status=0; \
-	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/interp || status=1; \
-	$(SIGNOFF_ECO1) $(SIGNOFF_FLAGS) --out build/signoff/interp_eco1 || status=1; \
-	$(SIGNOFF_FAST) $(SIGNOFF_FLAGS) --out build/signoff/interp_fast || status=1; \
+	signoff run signoff/interp.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/interp > build/signoff/interp.log 2>&1 & release=$$!; \
+	signoff run signoff/interp_eco1.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/interp_eco1 > build/signoff/interp_eco1.log 2>&1 & eco=$$!; \
+	wait $$release || status=1; \
+	wait $$eco || status=1; \
+	cat build/signoff/interp.log build/signoff/interp_eco1.log; \
 	$(MAKE) -k checks floorplan-check views-check || status=1; \
 	$(MAKE) -k eco1-checks || status=1; \
-	$(MAKE) -k fast-checks || status=1; \
 	exit $$status
 
-# the two flows side by side, release 1.0.1 and its ECO at eight threads and
-# the grade at seven
-signoff-builds:
-	$(MAKE) -j2 release-builds fast
+signoff-spares-lane: fast-spares
+	status=0; \
+	signoff run signoff/interp_fast_spares.toml -j 7 $(SIGNOFF_FLAGS) --out build/signoff/interp_fast_spares || status=1; \
+	$(MAKE) -k fast-spares-checks || status=1; \
+	exit $$status
 
 release-builds: $(FLOW_BUILD)/6_final.gds views picture eco1

@@ -437,3 +437,99 @@ review's findings with the fix that followed.
        supply pins included, with release 1.1's LEF. M9, the only layer of
        the supply pins, is unchanged.
      - the grade's LEF check
+
+Review of the spare cells (release 2.1)
+---------------------------------------
+
+The spare section of the specification was reviewed before release 2.1's
+first run by a reader who had only the requirements and that section, with
+release 2.0's worst slack by class. The reader worked five fixes through
+the plan (a front-end condition, an AHB register bit, a stall term at a
+far-west memory gate, a fix at the south-west corner and a fix that needs a
+register) and recomputed its figures. The rows below are the findings and
+the cases that the plan serves, with what followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - A stall term at a far-west memory gate, put in series between the
+       stall tree and the gate, costs 42 ps at the mean cluster distance
+       and 73 ps at the bar against +42.3 ps. The plan's remedy, a term
+       ahead of the tree from a register, does not exist, because the stall
+       must act in the cycle it arrives from the port.
+     - high
+     - The section now says that a new stall term joins the gate's enable
+       logic on the side of the registered condition, with the stall's own
+       input unchanged, and that a gate in series with the stall at a far
+       memory gate needs new base layers. A spare input on each memory
+       gate's enable, or a separate stall branch, was not added: both
+       change the design's logic, and the branch was not timed.
+     - the stall report on release 2.1's database gives the stall's slack
+       to each memory gate; no trial ECO has been run
+   * - S2
+     - The reach cost (42 ps at the mean distance with the 5% derate)
+       exceeds the worst slack of the input paths (+16.8 ps), which start
+       at the sequencer's register, so a term on such a path fails by
+       25 ps.
+     - medium
+     - The derate is in the cost, and the section says that terms on
+       paths from the clause, stall and busy inputs join the register side
+       of their logic. A per-endpoint reach report was not written.
+     - the path classes of release 2.1 against release 2.0's (run
+       record); no reach report
+   * - S3
+     - A plain spare flop breaks full scan for a register fix, and the
+       cluster has no clock gate, so an added register that must freeze on
+       the stall cannot take a stall multiplexer (about 100 ps) at the far
+       ends.
+     - medium
+     - The spare flop is now the block's scan flop (``SDFHx1``), spliced
+       into the nearest chain in metal by the fix. A register fix takes its
+       clock from the nearest leaf of its stage's clock gate, as the
+       section now says.
+     - the spare check (mix, no spare in a chain); the scan shift
+       simulation on the final database
+   * - S4
+     - The cluster's shape was given as two rows of about 2.9 um, which
+       does not match its 1.31 um2.
+     - low
+     - The section gives the block used for placement and the keep-out
+       test (two rows, 3.6 um wide) and the cluster's 95 sites.
+     - the spare check's per-cluster report
+   * - S5
+     - The 28.7 um distance bar does not follow from the grid, since 27 of
+       77 grid points are dropped and their cells fall to neighbours.
+     - low
+     - The section states the bar as a measured limit.
+     - the spare check's distance rule on the final database
+   * - S6
+     - Each tie cell drives 22 inputs (24 with the scan flop) on a
+       dont_touch net that no repair can split.
+     - low
+     - The section states the fanout; the kit's Liberty gives the tie cell
+       no capacitance limit and the constraints set no fanout limit.
+     - sign-off's electrical check on release 2.1
+   * - S7
+     - No CI run contains a spare, and the spare check's self-test did not
+       damage the chain, clock-net and FIRM rules.
+     - low
+     - The self-test damages cover every rule of the check. The spare stage
+       stays out of CI, whose 20 minutes the grade's placement would
+       exceed; the spare check runs in ``make signoff``.
+     - the spare check's self-test
+   * - S8
+     - Served: an AHB register bit with its read term at the southeast
+       corner fits one cluster on the 2.0 ns ``hclk``; a register-side term
+       at the south-west corner costs about 46 ps on a path that starts at
+       a register. Distances over the memories assume M5 to M7 free above
+       them, which holds, since the memories block M1 to M4.
+     - none
+     - none
+     - the spare check's distance rule

@@ -776,6 +776,203 @@ the next repair (run fast_01), so it stays on the scan inputs, the only
 inputs without a register-to-register budget behind them in the
 functional mode.
 
+Spare cells (release 2.1)
+-------------------------
+
+Release 2.1 is release 2.0 built again with spare cells, so that a fix
+found after tape-out can be made in the metal layers alone. Function,
+outline, pins, macro places, scan chains and clock gating are release
+2.0's, and so are the stages and scripts. The spare stage is switched on by
+the flow setting ``FLOW_SPARE_PITCH`` (the grid pitch in um); without it
+the stages build release 2.0 unchanged. Make builds release 2.1 in
+``build/fast_spares`` (``make fast-spares``), and its sign-off
+configuration is ``interp_fast_spares``.
+
+Where fixes are expected
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only fix is most likely in control logic, where a condition or an
+enable term is wrong, and least likely in the arithmetic, which is
+bit-exact against the model. The spares are planned for these places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Where it is placed
+     - Typical fix
+   * - clause front end: queue, sequencing, grants, replays, busy
+     - east arm, under the notch, next to the ``seq_`` pins
+     - a term added to or removed from a condition, an inverted select
+   * - stall and clock-gate enables (437 clock gates)
+     - at their registers, over the whole L, up to the far west and south
+       ends
+     - one more term in an enable, a stall term at a far gate
+   * - AHB registers and their crossings
+     - southeast corner
+     - one more register bit, a read multiplexer term, a stage of a
+       synchronizer
+   * - cache control: address, enable and read registers
+     - the channels between the memory pairs and south of the memory row
+     - an enable or address select term
+
+Mix and count
+~~~~~~~~~~~~~
+
+Each cluster holds twelve spare cells and one tie cell. The mix covers the
+usual fixes: an inverted or added term (inverters, NAND2, NOR2), an AND-OR
+or OR-AND term in one gate (AOI21, OAI21), a comparison or parity bit
+(XNOR2), a repeater for a fix that must cross more than a cluster's reach
+(BUFx2, INVx2), and a register (a scan flop, whose output an inverter of
+the same cluster turns to Q). Two NAND2, two NOR2 and two inverters let one
+cluster build a two-level term on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per cluster
+     - Width (um)
+   * - ``INVx1``
+     - 2
+     - 0.162
+   * - ``INVx2``
+     - 1
+     - 0.216
+   * - ``BUFx2``
+     - 1
+     - 0.270
+   * - ``NAND2x1``
+     - 2
+     - 0.324
+   * - ``NOR2x1``
+     - 2
+     - 0.324
+   * - ``AOI21x1``
+     - 1
+     - 0.432
+   * - ``OAI21x1``
+     - 1
+     - 0.432
+   * - ``XNOR2x1``
+     - 1
+     - 0.648
+   * - ``SDFHx1``
+     - 1
+     - 1.350
+   * - ``TIELOx1`` (tie)
+     - 1
+     - 0.162
+
+All are LVT. A cluster is 5.13 um of row (95 sites), 1.39 um2, set in a
+block two rows high and 3.6 um wide (half its length and 1 um), which the
+legalizer then spreads as little as it can. The tie cell drives 24 inputs.
+The kit's Liberty gives ``TIELOx1`` no capacitance limit and the
+constraints set no fanout limit, and sign-off's electrical check judges the
+net as any other.
+
+The spare flop is the block's scan flop, so that a fix that needs a
+register keeps full scan. Such a fix splices the flop into the nearest
+chain in metal, between two neighbouring members, and takes its clock from
+the nearest leaf of its stage's clock gate, since the cluster holds no
+clock gate. Like every flop of the block it has no reset.
+
+With 50 clusters (below) the block holds 600 spare cells and 50 tie cells,
+1.1% of release 2.0's 58,507 placed cells, in 69.3 um2, which is 0.35% of
+the 19,969 um2 of rows. Placement density rises by the same share, less
+than the spread between regions of release 2.0.
+
+Grid and pitch
+~~~~~~~~~~~~~~
+
+The clusters stand on a grid over the rows of the whole L. Its columns are
+24.0 um apart, half the 48.0 um pitch of the memory pairs, and aligned so
+that one column runs down the middle of each of the three 14.5 um channels
+between memory pairs, where the cache control sits. Its rows split the
+core's height of 150.1 um into seven rows of 21.45 um. A grid point whose
+cluster would overlap a memory's keep-out (the memory grown by 2.16 um) or
+leave the rows moves to the nearest free place within a quarter pitch
+(6 um), or is dropped. On release 2.0's floorplan this keeps 50 of the 77
+grid points: 33 over the south of the west arm and the east arm, 12 in the
+channels, and 5 in the east arm's strip between the memory row and the
+notch. The far west column runs along the west edge south of the memory
+row, and the south row runs 10.5 um above the south edge.
+
+Any point of a grid cell lies within 12.0 + 10.7 = 22.7 um (Manhattan) of
+its grid point, and a moved cluster can be up to 6 um further, so 28.7 um
+is the bar of the spare check. Since a dropped grid point leaves its cell
+to the neighbouring clusters, the bar does not follow from the grid alone
+and is measured on the final database.
+On release 2.0's placement the grid gives at most 22.9 um (a perspective
+unit register beside the pixel buffer), 10.5 um on average, and 18.5 um for
+95% of the 7,502 registers, latches and clock gates.
+
+Reach at 833 ps
+~~~~~~~~~~~~~~~
+
+A fix with one spare gate puts the gate and two wires on the path: from the
+driver to the cluster and from the cluster to the load. At the largest
+distance each wire is 28.7 um, about 5.0 fF and 0.93 kohm with the
+platform's signal wire values, and 2.3 ps of wire delay each. At SS with
+40 ps input slew, a ``NAND2x1`` takes 30 ps into 2 fF and 50 ps into 6 fF,
+and an x1 driver upstream loses about 15 ps to the added 5 fF. With the 5%
+derate on cells and wires, a one-gate fix costs about 73 ps at the largest
+distance and about 42 ps at the mean distance of 10.5 um. Paths with that
+much slack take such a fix directly. On tighter register paths the new term
+goes in at the start of the path, beside a register with slack, or the
+far wire is driven by the cluster's ``INVx2`` or ``BUFx2``, which saves at
+most 25 ps at the bar.
+
+Two kinds of fix are out of reach of a spare gate in series. The clause,
+stall and busy inputs start at a register outside the block and arrive
+with +16.8 ps at worst, so a new term on such a path must join the
+register side of its logic. The stall reaches the memory gates with +42.3
+ps in release 2.0 and has no register ahead of it inside the block, since
+it must act in the cycle it arrives. A new stall term at a far memory gate
+therefore goes into the gate's enable logic on the side of the registered
+condition, and the stall's own input stays as it is. A fix that must put a
+gate in series with the stall at a far memory gate costs 42 to 73 ps and
+needs new base layers.
+
+Creation and protection
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement stage creates the clusters after global placement and scan
+stitching, and before its design repair, so that the chains are already
+closed when the spares appear. Each cluster's cells are set in a block at
+its grid point, and the legalizer places them with the rest. Every input of
+a cluster, the flop's data and clock among them, is tied low through the
+cluster's own tie cell, and every output is left open. The flop's clock
+pin is thus on a tie net, so the tree builder never sees it, and its scan
+input is tied, so it is in no chain. The gates, the tie cells and the tie nets are set dont_touch, so
+no repair sizes, buffers or uses them. The flops are left free of
+dont_touch, since a dont_touch flop stops the tree builder (ODB-0370);
+with their inputs tied and their outputs open no repair has a path
+through them. After legalization the spares become FIRM, which later
+legalizations treat as fixed, so no stage moves them.
+
+Spare check
+~~~~~~~~~~~
+
+``make fast-spares-checks`` runs the spare check on the final database
+beside the release's other own checks. It fails when any of these does not
+hold:
+
+* every cluster has exactly the mix above and one tie cell, and the count
+  of each cell type is reported per cluster and per unit region (the unit
+  that owns most registers within half a pitch of the cluster);
+* every spare input is on its cluster's tie net, which the tie cell alone
+  drives, and every spare output is unconnected;
+* no spare is in a scan chain or on a clock net;
+* the spares kept their masters and places from the placement database,
+  and are FIRM;
+* the largest distance from any register or clock-gate origin to the
+  nearest cluster holding every cell type of the mix is within 28.7 um.
+
+Its self-test damages copies of the database (a spare output connected, an
+input untied, a cluster short of a cell, a spare moved, a cluster removed
+so that the distance grows), each of which must fail.
+
 Verification
 ------------
 

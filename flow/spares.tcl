@@ -11,7 +11,7 @@ set spare_mix {
   aoi21 AOI21x1_ASAP7_75t_L 1
   oai21 OAI21x1_ASAP7_75t_L 1
   xnor2 XNOR2x1_ASAP7_75t_L 1
-  flop DFFHQNx1_ASAP7_75t_L 1
+  flop SDFHx1_ASAP7_75t_L 1
 }
 set spare_tie TIELOx1_ASAP7_75t_L
 set spare_cluster_rows 2

@@ -216,9 +216,17 @@ def reaches(net, port):
     return False
 
 
+def clock_tied(inst):
+    net = inst.findITerm("CLK").getNet()
+    if net is None:
+        return False
+    return any(iterm.isOutputSignal() and iterm.getInst().getMaster().getName().startswith("TIE") for iterm in net.getITerms())
+
+
 def check_chains(layout, report):
     block = layout.block
-    flops = [inst for inst in block.getInsts() if inst.getMaster().getName() == SCAN_FLOP]
+    # spare flops have their clock tied low and belong to no chain
+    flops = [inst for inst in block.getInsts() if inst.getMaster().getName() == SCAN_FLOP and not clock_tied(inst)]
     lengths = []
     seen = set()
     faults = []

@@ -121,9 +121,23 @@ proc gated {iterm} {
   return 0
 }
 
+# spare flops: clock pin on a tie cell's net
+proc tied_net {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # clock pins by group: flops and latches, memory macros and clock gates
 set groups {}
 set missing {}
+set tied {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -145,6 +159,10 @@ foreach inst [$block getInsts] {
       fail "no timing view of [$inst getName]/[[$iterm getMTerm] getName]"
     }
     if {![get_property [$pin liberty_port] is_clock]} {
+      continue
+    }
+    if {[tied_net [$iterm getNet]]} {
+      lappend tied [get_full_name $pin]
       continue
     }
     set label [get_full_name $pin]
@@ -254,6 +272,9 @@ foreach entry $memory_entries {
 
 foreach pin $missing {
   puts $report "no arrival: $pin"
+}
+if {[llength $tied]} {
+  puts "clock_report: [llength $tied] clock pins tied low and left out, first [lindex $tied 0]"
 }
 if {[llength $missing]} {
   lappend failures "[llength $missing] clock pins have no propagated arrival, first [lindex $missing 0]"

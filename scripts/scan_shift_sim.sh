@@ -172,8 +172,16 @@ for chain in range(CHAINS):
     print("chain %d: %d flops, %s, from %s to %s" % (
         chain, len(members), "inverting" if parity else "not inverting", members[0], members[-1]), file=sys.stderr)
 
+# spare flops have their clock tied low and belong to no chain
+def tied_clock(name):
+    driver = drivers.get(cells[name][1].get("CLK"))
+    return driver is not None and cells[driver[0]][0].startswith(("TIELO", "TIEHI"))
+
 flops = [name for name, (master, pins) in cells.items() if master.startswith(("DFF", "SDF"))]
-left_out = [name for name in flops if name not in on_chain]
+spares = [name for name in flops if tied_clock(name)]
+if spares:
+    print("%d flops with a tied clock are left out, e.g. %s" % (len(spares), ", ".join(spares[:3])), file=sys.stderr)
+left_out = [name for name in flops if name not in on_chain and name not in spares]
 if left_out:
     errors.append("%d of %d flops are on no chain, e.g. %s" % (len(left_out), len(flops), ", ".join(left_out[:3])))
 
