@@ -38,6 +38,9 @@ fast-spares-%: eco1-src
 fast-spares: eco1-src
 	$(FAST_SPARES_MAKE) $(FAST_SPARES_BUILD)/6_final.gds views picture
 
+# the spare check measures density around the clusters in release 2.0 too,
+# where make fast has built it
 fast-spares-checks: fast-spares
-	$(FAST_SPARES_MAKE) -k checks floorplan-check views-check spare-check
+	$(FAST_SPARES_MAKE) -k checks floorplan-check views-check spare-check \
+	  $(if $(wildcard $(FAST_BUILD)/6_final.odb),SPARE_DENSITY_REFERENCE=$(FAST_BUILD)/6_final.odb)
 endif

@@ -259,13 +259,14 @@ proc scan_restitch {chains} {
     lappend lengths [expr {[llength $members] - ($chain == $chains - 1)}]
   }
 
-  # repair buffers on old scan links are left without loads and removed
+  # repair buffers on old scan links are left without loads and removed;
+  # dont_touch buffers, such as spares, stay
   set removed 0
   set again 1
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {![string match BUF* [[$inst getMaster] getName]]} {
+      if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
       }
       set output [[$inst findITerm Y] getNet]

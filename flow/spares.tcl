@@ -181,7 +181,7 @@ proc place_spares {pitch} {
       lassign $entry suffix master
       set inst [odb::dbInst_create $block $master ${prefix}_$suffix]
       foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
           [$inst findITerm [$mterm getName]] connect $net
         }
       }

@@ -124,3 +124,14 @@ path-classes: $(CHECKS_DB) $(FLOW_LIBS)
 	  grep -q "^path_classes: done" $(CHECKS_DIR)/path_classes_$$corner.log || { echo "path_classes: FAIL, no end line at $$corner"; exit 1; }; \
 	  grep "^path_classes" $(CHECKS_DIR)/path_classes_$$corner.log; \
 	done
+
+# spare cells of release 2.1 against its placement database; the self-test
+# damages copies of the final database, each of which must fail. A database
+# without spares in SPARE_DENSITY_REFERENCE is measured in the same windows
+.PHONY: spare-check
+SPARE_DENSITY_REFERENCE ?=
+spare-check: $(CHECKS_DB) $(FLOW_BUILD)/3_place.odb
+	@mkdir -p $(CHECKS_DIR)
+	$(OPENROAD) -no_init -no_splash -python -exit scripts/check_spares.py --odb $(CHECKS_DB) --placed $(FLOW_BUILD)/3_place.odb \
+	  --selftest$(if $(SPARE_DENSITY_REFERENCE), --density-at $(SPARE_DENSITY_REFERENCE)) > $(CHECKS_DIR)/spare_check.log 2>&1; \
+	  status=$$?; grep -E "^spare_check|ERROR" $(CHECKS_DIR)/spare_check.log; exit $$status
