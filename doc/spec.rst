@@ -934,6 +934,17 @@ condition, and the stall's own input stays as it is. A fix that must put a
 gate in series with the stall at a far memory gate costs 42 to 73 ps and
 needs new base layers.
 
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The spares never switch, since their inputs are tied and their outputs
+open, so they add only leakage: about 10 nW a cell at TT for the LVT mix,
+some 7 uW for the 650 cells against release 2.0's 52.8 mW. The static drop
+follows the switching current, which the spares leave as it is, so the
+estimate before the first run is release 2.0's drop, 1.11% on ``VDD`` and
+1.39% on ``VSS``, within the few hundredths of a point by which a placement
+that moves slightly can shift it. Both stay far under the 3% limit.
+
 Creation and protection
 ~~~~~~~~~~~~~~~~~~~~~~~
 
