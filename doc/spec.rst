@@ -938,8 +938,9 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 The spares never switch, since their inputs are tied and their outputs
-open, so they add only leakage: about 10 nW a cell at TT for the LVT mix,
-some 7 uW for the 650 cells against release 2.0's 52.8 mW. The static drop
+open, so they add only leakage. Release 2.0's standard cells leak about
+0.07 mW at TT over 58,507 cells, about 1 nW a cell, so the 650 spare and
+tie cells add under 1 uW to its 52.8 mW. The static drop
 follows the switching current, which the spares leave as it is, so the
 estimate before the first run is release 2.0's drop, 1.11% on ``VDD`` and
 1.39% on ``VSS``, within the few hundredths of a point by which a placement
