@@ -756,10 +756,16 @@ Flow of the grade
 ~~~~~~~~~~~~~~~~~
 
 ``make fast`` runs release 1.0.1's stages in ``build/fast`` with the
-grade's settings, and ``make signoff`` runs it beside release 1.0.1's
-flow: the release's sessions at eight threads and the grade's at seven, so
-that the two fit the machine's fifteen cores, each at a pinned count so
-that each repeats. Release 1.0.1 built with the settings' defaults gave
+grade's settings, and ``make fast-spares`` runs them in
+``build/fast_spares`` with the spare stage as well. ``make signoff`` runs
+release 2.1's flow beside release 1.0.1's and its ECO, in two lanes: the
+release's sessions at eight threads and the grade's at seven, so that the
+two fit the machine's fifteen cores, each at a pinned count so that each
+repeats. Each lane runs the sign-off command on its databases as soon as
+they are built, release 1.0.1 and release 1.1 side by side at four jobs
+each and release 2.1 at seven, and then the own checks. Release 2.0 is no
+longer built by ``make signoff``, since release 2.1 replaces it for
+tape-out; it keeps its record from run fast_02. Release 1.0.1 built with the settings' defaults gave
 the same synthesized netlist and the same floorplan, grid and placement
 databases, byte for byte, as before the settings existed.
 

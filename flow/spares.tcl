@@ -166,8 +166,10 @@ proc place_spares {pitch} {
   foreach anchor [spare_anchors $pitch $width $height] {
     lassign $anchor id x y
     set prefix spare_$id
+    # the net must not share the tie cell's name: a written netlist would
+    # declare one name twice, and the parasitics would go to neither
     set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
-    set net [odb::dbNet_create $block ${prefix}_tie]
+    set net [odb::dbNet_create $block ${prefix}_low]
     [$tie findITerm L] connect $net
 
     set left [expr {$x - round($width * $dbu / 2)}]

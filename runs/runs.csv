@@ -31,3 +31,5 @@ fast_trial_01,sign-off (1.2 GHz grade trial),2,57182,58507,7064,243.648 x 152.28
 fast_01,sign-off (1.2 GHz grade),2,57175,58507,7064,243.648 x 152.280,,6.2,0,6.3,0,0,,fast_01.rst
 fast_02,place (1.2 GHz grade LVT only),2,57175,,7064,243.648 x 152.280,,-26.3,-201.7,19.5,,,,fast_02.rst
 fast_02,sign-off (1.2 GHz grade),2,57175,58507,7064,243.648 x 152.280,,6.2,0,6.3,0,0,,fast_02.rst
+spares_01,place (release 2.1 LVT only),2,57175,,7064,243.648 x 152.280,53.9,-26.0,-200.3,19.5,,,,spares_01.rst
+spares_01,sign-off (release 2.1; netlist name fault),2,57175,59165,7064,243.648 x 152.280,,6.1,0,5.3,0,0,,spares_01.rst

@@ -132,9 +132,9 @@ def check_ties(design, report):
         if len(ties) != 1:
             faults.append(f"cluster {cluster} has {len(ties)} tie cells")
             continue
-        net = design.block.findNet(f"spare_{cluster}_tie")
+        net = design.block.findNet(f"spare_{cluster}_low")
         if net is None:
-            faults.append(f"cluster {cluster} has no net spare_{cluster}_tie")
+            faults.append(f"cluster {cluster} has no net spare_{cluster}_low")
             continue
 
         drivers = [pin_name(iterm) for iterm in net.getITerms() if iterm.getMTerm().getIoType() != "INPUT"]
@@ -466,7 +466,7 @@ def selftest(path, placed, options, design, intact, distances):
         for _, second, cluster, _ in distances:
             grown[cluster] = max(grown.get(cluster, 0), second)
         cluster = max(sorted(grown), key=lambda cluster: grown[cluster])
-        net = block.findNet(f"spare_{cluster}_tie")
+        net = block.findNet(f"spare_{cluster}_low")
         if net is not None:
             net.setDoNotTouch(False)
         for cell in design.clusters[cluster]:

@@ -10,6 +10,34 @@ and the Y slot p2 = j x dP2 + p1 in binary32. It is hardened flat on ASAP7 at
 outline with the sequencer in its northeast notch, and in a 1.2 GHz grade
 (833 ps) that drops into the same place.
 
+**Release 2.1, the 1.2 GHz grade with spare cells: built once, not signed
+off.** It is release 2.0 built again with 50 clusters of spare cells over
+the standard-cell area, so that a fix found after tape-out can be made in
+metal only (document "Interpolation unit specification", section Spare
+cells). Each cluster holds two `INVx1`, one `INVx2`, one `BUFx2`, two
+`NAND2x1`, two `NOR2x1`, one `AOI21x1`, one `OAI21x1`, one `XNOR2x1` and
+one scan flop `SDFHx1`, with every input on one `TIELOx1` and every output
+open: 600 spare cells and 50 tie cells, 1.1% of the placed cells, in 69.3
+um2 (0.35% of the rows). The clusters stand on a 24.0 x 21.45 um grid
+whose columns run down the memory channels, with a bar of 28.7 um
+(Manhattan) from any register or clock gate to the nearest full cluster;
+the first build measured 22.57 um at most and 10.52 um on average. The
+spare stage is off unless `FLOW_SPARE_PITCH` is set (`make fast-spares`,
+build folder `build/fast_spares`), and its sign-off configuration is
+`interp_fast_spares`.
+
+The first build (run spares_01, commit 0536aaa's flow) closed timing as
+release 2.0 did (setup +6.1 ps at SS, hold +5.3 ps at FF, DRC and LVS
+clean), but it gave each tie cell and its net the same name, so the
+written netlist declares one name twice: sign-off stopped on every check
+that reads the netlist, and the own scan, clock and stall reports stopped
+too. The spare stage now names the net apart; release 2.1 has not been
+built since, and its items stand in `signoff/pending`. `make signoff` now
+builds release 1.0.1, its ECO to release 1.1 and release 2.1 in two lanes
+and runs the three sign-off runs as each lane's databases are ready; it no
+longer rebuilds release 2.0, which release 2.1 replaces for tape-out and
+which keeps its record from run fast_02 (`make fast` still builds it).
+
 **Release 2.0, the 1.2 GHz grade of release 1.1: signed off.** It has
 release 1.1's function and cycle behaviour at every port with `clk` at
 833 ps, built afresh from synthesis in release 1.0.1's outline, pins and
@@ -37,7 +65,8 @@ script with its make target, which `make signoff` does not run.
 
 | Configuration | Release | State at this commit | Run, commit |
 |---|---|---|---|
-| `interp_fast` | 2.0, 1.2 GHz grade | SIGNOFF PASS, release check passed | fast_02, 709eec7 |
+| `interp_fast_spares` | 2.1, 1.2 GHz grade with spare cells | SIGNOFF FAIL on a netlist name fault (20 checks passed, 9 stopped); flow fixed, not rebuilt | spares_01, flow of 0536aaa |
+| `interp_fast` | 2.0, 1.2 GHz grade | SIGNOFF PASS, release check passed; no longer built by `make signoff` | fast_02, 709eec7 |
 | `interp_eco1` | 1.1, ECO on 1.0.1 | SIGNOFF PASS, release check passed | fast_02, 709eec7 (first eco1_02, 85199c2) |
 | `interp` | 1.0.1 | SIGNOFF PASS, release check passed | fast_02, 709eec7 (first route_07, 4f7d6e5) |
 
@@ -277,6 +306,34 @@ Closed, releases 1.0.1 and 1.1:
   and at the STATUS read after the CONFLICTS writes that it expected to be
   ignored (`runs/eco1_01.rst`).
 
+Closed, release 2.1:
+- The spare plan in the specification, with its count, mix, grid, reach at
+  833 ps and protection, reviewed before the first run (design review rows
+  S1 to S8); the spare stage, off by default; the own spare check with
+  eight damaged copies, each of which fails.
+- A first build with 50 clusters whose stage figures match release 2.0's
+  and whose timing, DRC and LVS pass at sign-off (run spares_01).
+
+Open, release 2.1:
+- Not signed off: the first build named each tie cell and its net alike,
+  which stopped nine sign-off checks and three own checks (run spares_01).
+  The flow is fixed and has not been rebuilt. The one pass of `make
+  signoff` asked for (within about five hours, the three sign-off runs side
+  by side) has not been run.
+- The rebuild of release 2.0 from a new clone, to compare with run
+  fast_02's checksums, matched the synthesized netlist and the floorplan,
+  placement and tree databases byte for byte; it was stopped in its first
+  ECO round for memory (two detailed routers at about 22 GB each) and its
+  final comparison is still to come.
+- A stall term that must sit in series with the stall at a far memory gate
+  costs 42 to 73 ps against +42.3 ps and is out of reach of a metal-only
+  fix; the plan puts new stall terms on the register side of the gate's
+  enable instead (design review row S1). No trial fix has been run.
+- The spare stage is not in CI, and CI's time with both lanes has not
+  been measured here.
+- Power and IR drop of release 2.1 were not measured; the estimate is
+  release 2.0's 1.11% and 1.39%.
+
 Open, release 2.0:
 - The ECO stage keeps an extra hold margin (15 ps) on the `scan_in` ports
   only, because sign-off picks the port budgets' reference register by its
@@ -336,12 +393,14 @@ which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off's lock, design, bench, mutant and coverage checks, the ECO's patches applied and `interp_eco1`'s lock, design and bench checks, `interp_fast`'s lock check (the grade's RTL is release 1.1's), the own simulations at `LANES` 1 and 3, the flow through placement, sign-off's early check and the floorplan check |
+| `make ci` | the test command: model tests, sign-off's lock, design, bench, mutant and coverage checks, the ECO's patches applied and `interp_eco1`'s lock, design and bench checks, the lock checks of `interp_fast` and `interp_fast_spares` (the grades' RTL is release 1.1's), the own simulations at `LANES` 1 and 3, the flow through placement, sign-off's early check and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/interp/` |
-| `make signoff` | every stage of release 1.0.1 to GDS, the views and the picture, the ECO of release 1.1 with its views, and beside them the 1.2 GHz grade to GDS with its views; the whole `signoff run` of `interp`, `interp_eco1` and `interp_fast`, and the own checks on the three databases |
+| `make signoff` | two lanes side by side: every stage of release 1.0.1 to GDS, the views and the picture, the ECO of release 1.1 with its views, then `signoff run` of `interp` and `interp_eco1` and the own checks on both; and release 2.1 to GDS with its views, then `signoff run` of `interp_fast_spares` and the own checks with the spare check |
 | `make eco1` | the patched copy of the sources, its synthesis, the ECO's stages on release 1.0.1's database, and release 1.1's GDS, views and pictures in `build/eco1/` |
 | `make eco1-checks` | the own checks and the views' read-back on release 1.1's database |
 | `make fast` | the 1.2 GHz grade from the patched copy of the sources to GDS, views and picture in `build/fast/`; `make fast-place`, `fast-cts` and so on run one stage |
+| `make fast-spares` | release 2.1: the grade with the spare stage, to GDS, views and picture in `build/fast_spares/`; `make fast-spares-place` and so on run one stage |
+| `make fast-spares-checks` | the own checks, the floorplan check, the views' read-back and the spare check on release 2.1's database |
 | `make fast-checks` | the own checks, the floorplan check against release 1.0.1 and the views' read-back on the grade's database |
 | `make path-classes` | worst slack by class of paths, setup at SS and hold at FF, on extracted parasitics (`make fast-path-classes` for the grade); a report for the run records, not a check |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/` |
