@@ -187,3 +187,9 @@ The path classes by unit, the stall slack and the clock report need the
 rebuilt database. The rebuild of release 2.0 in a new clone was stopped in
 its first ECO round, when the two runs' detailed routers together left
 2 GB of memory free, and was resumed after this build's ECO.
+
+.. image:: units_spares_01.png
+
+Placed cells of this build by unit (``make fast-spares``). The spare and
+tie cells belong to no unit and are not drawn; the memory row, bend and
+notch are release 2.0's.
