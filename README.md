@@ -329,8 +329,9 @@ Open, release 2.1:
   costs 42 to 73 ps against +42.3 ps and is out of reach of a metal-only
   fix; the plan puts new stall terms on the register side of the gate's
   enable instead (design review row S1). No trial fix has been run.
-- The spare stage is not in CI, and CI's time with both lanes has not
-  been measured here.
+- The spare stage is not in CI. `.ci/run` with its two lanes passed in a
+  new clone beside the project with an empty HOME in 1,257 s, against
+  1,690 s before; that is still just over the 20 minutes aimed at.
 - Power and IR drop of release 2.1 were not measured; the estimate is
   release 2.0's 1.11% and 1.39%.
 
