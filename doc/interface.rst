@@ -210,10 +210,11 @@ A clause covers all 64 pixels of its wave. It is issued as pixel groups of
 ``LANES`` consecutive pixels, group g holding pixels g x ``LANES`` up to the
 last pixel below 64, and each group once for every enabled component in
 ascending component order. A clause with an empty component mask issues no
-bundle. Without ``last`` it is dropped without waiting for its half. With
-``last`` it passes the issue register as a release marker once its half is
-full, without taking a grant, and releases the half in its cycle 2; a grant
-in the cycle in which the marker passes is lost.
+bundle. Without ``last`` it is dropped without waiting for its half and
+costs at most one grant. With ``last`` it passes the issue register as a
+release marker once its half is full, without taking a grant, and releases
+the half in its cycle 2; a grant in the cycle in which the marker passes is
+lost.
 
 Pixel word
 ----------
@@ -320,8 +321,9 @@ Stall
 pipeline register, tag, counter or pixel-buffer or cache memory changes,
 and every result output keeps its value. Only the input skid buffers of the
 three valid/ready ports, the AHB slave and the clock-domain handshakes
-continue, so a transfer offered during a stall is still taken while there is
-room. A stall during reset has no effect, because reset wins over stall.
+continue, and a setting change for an idle unit is applied during a stall.
+A transfer offered during a stall is still taken while there is room. A
+stall during reset has no effect, because reset wins over stall.
 
 The one counter change that a stall allows is a CONFLICTS clear. A clear that
 reaches the compute domain in a stall cycle is applied in that cycle, as reset
@@ -417,7 +419,8 @@ hang the unit.
 - A write that reuses a slot is sent only after the last pixel of the
   slot's previous primitive has been taken.
 - The rasterizer sends waves in order, and the sequencer sends a wave's
-  clauses in order, with exactly one ``last`` clause for each wave.
+  clauses in order, and all of them before the next wave's first clause,
+  with exactly one ``last`` clause for each wave.
 
 Outcome where requests meet
 ---------------------------
@@ -516,20 +519,22 @@ Compute reset alone (``rst_n`` low, ``hrst_n`` high):
 - ``seq_clause_ready``, ``pix_ready`` and ``cw_ready`` are low from the third
   rising edge of ``clk`` with ``rst_n`` low (the raw reset passes the
   synchronizer first) and stay low after reset until the
-  fabric's setting has been applied in the compute domain (a few ``hclk``
-  cycles). The setting in CONFIG is kept.
+  fabric's setting has been applied in the compute domain, within 40
+  ``hclk`` cycles of the release of ``rst_n``. The setting in CONFIG is kept.
 - ``seq_busy`` and the result valids are low during and after reset.
 
 Fabric reset alone (``hrst_n`` low, ``rst_n`` high):
 
-- ``ahb_readyout`` is high during the reset. A transfer sampled in reset
-  is given at most two wait states; it completes normally if the reset ends
-  within them and is otherwise ignored. At power-up ``ahb_readyout`` is high
-  from the third ``hclk`` edge with ``hrst_n`` low.
+- ``ahb_readyout`` is high during the reset. A transfer whose address phase
+  is sampled while ``hrst_n`` is low is given at most two wait states and
+  ignored. At power-up ``ahb_readyout`` is high from the third ``hclk``
+  edge with ``hrst_n`` low.
 - CONFIG is restored from the setting applied in the compute domain, so the
   compute domain's setting does not change. Until that restore completes,
   CONFIG reads 0 and STATUS bit 0 reads 1. A write to CONFIG before the
-  restore completes wins over the restore.
+  restore completes wins over the restore. If ``hrst_n`` falls before the
+  compute domain has applied its setting after a compute reset, CONFIG and
+  the applied setting end at 0 or at the value written before.
 - Compute traffic continues undisturbed.
 
 Both resets together return CONFIG and the applied setting to 0. When both
@@ -547,8 +552,10 @@ AHB registers
 
 The slave decodes ``ahb_addr[11:0]``. Only word transfers (``ahb_size`` = 2)
 at word-aligned addresses write a register; any other write is ignored.
-Reads of unlisted or unaligned addresses return zero. Every transfer
-completes with OKAY, with no wait state except the reset case above.
+A read of any size returns the whole register word when ``ahb_addr[1:0]``
+is 0, and zero at unlisted addresses or when ``ahb_addr[1:0]`` is not 0.
+Every transfer completes with OKAY, with no wait state except the reset
+case above.
 
 .. list-table::
    :header-rows: 1
@@ -572,18 +579,18 @@ completes with OKAY, with no wait state except the reset case above.
        applied setting (it is in reset or waiting for the setting). During
        a compute reset this bit rises within 20 ``hclk`` cycles, when status
        words stop arriving. After a fabric reset it reads 1, and CONFLICTS
-       reads 0, until the first status word arrives.
+       reads 0, until the first status word arrives. Other bits read zero.
    * - 0x008
      - CONFLICTS
      - read, write to clear
      - [31:0] replay bundles counted since compute reset or the last clear,
-       wrapping. The value is a copy refreshed every few ``hclk`` cycles;
-       reads never wait for the compute clock. A word write clears the count,
-       whatever the data. From the transfer after the write, STATUS bit 0
-       reads 1 until the clear has been applied in the compute domain and a
-       status word loaded after it has reached the fabric; CONFLICTS then
-       counts only the replays after the clear. Interface version 1 ignored
-       writes to this register.
+       wrapping. The value is a copy of the count at most 16 ``hclk``
+       cycles old; reads never wait for the compute clock. A word write
+       clears the count, whatever the data. From the transfer after the
+       write, STATUS bit 0 reads 1 until the clear has been applied in the
+       compute domain and a status word loaded after it has reached the
+       fabric; CONFLICTS then counts only the replays after the clear.
+       Interface version 1 ignored writes to this register.
    * - 0x00C
      - ID
      - read
