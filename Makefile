@@ -15,6 +15,7 @@ include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
 include eco/eco.mk
+include mend/mend.mk
 include flow/fast.mk
 
 # checks run on every landing, the simulations beside the flow
@@ -22,7 +23,7 @@ ci:
 	$(MAKE) -j2 ci-checks ci-flow
 
 ci-checks:
-	$(MAKE) model-test function eco1-function fast-function fast-spares-function lanes
+	$(MAKE) model-test function eco1-function fast-function fast-spares-function lanes mend-tests
 
 ci-flow:
 	$(MAKE) place early floorplan-check
@@ -43,7 +44,7 @@ eco1-function: eco1-src
 fast-function: eco1-src
 	$(SIGNOFF_FAST) --only lock --out build/signoff/fast_function
 
-fast-spares-function: eco1-src
+fast-spares-function: mend-src
 	$(SIGNOFF_FAST_SPARES) --only lock --out build/signoff/fast_spares_function
 
 lanes:
@@ -84,7 +85,7 @@ signoff-release-lane: release-builds
 signoff-spares-lane: fast-spares
 	status=0; \
 	signoff run signoff/interp_fast_spares.toml -j 7 $(SIGNOFF_FLAGS) --out build/signoff/interp_fast_spares || status=1; \
-	$(MAKE) -k fast-spares-checks || status=1; \
+	$(MAKE) -k fast-spares-checks mend-tests || status=1; \
 	exit $$status
 
 release-builds: $(FLOW_BUILD)/6_final.gds views picture eco1

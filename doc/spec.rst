@@ -224,7 +224,9 @@ The parameter cache has two banks of three ``fakeram_256x128`` (P0, dP1,
 dP2). A bank is read only when a pass needs a new word, because one read
 gives all four components; the read registers keep the word for the rest of
 the pass. Cache writes wait in an in-order write buffer and drain in cycles
-when their bank is not read and their slot is not busy.
+when their bank is not read and their slot is not busy. A write with an
+empty mask leaves the skid buffer without entering the write buffer, and
+pixels never wait for it.
 
 The pixel buffer is one ``fakeregfile_128x64`` with separate read and write
 clocks, each behind its own gate. The kit ships no model with this macro's
@@ -310,8 +312,16 @@ held stable from request to acknowledge:
 - status, compute to fabric: the applied setting, its valid bit and the
   conflict counter, sent continuously.
 
-A level handshake keeps no state that a one-sided reset can leave
-inconsistent. After a fabric reset alone CONFIG is restored from the status;
+A reset of one side drops its request or acknowledge while the other side
+may still be answering. Neither data register is reset, and neither side
+starts a new transfer before the old one has ended, so a level handshake
+keeps no state that a one-sided reset can leave inconsistent. The compute
+domain loads its first status word 16 ``clk`` cycles after its reset ends.
+By then a request from before the reset has been taken by the fabric and
+its acknowledge has fallen, which holds for an ``hclk`` period of up to
+3.75 ``clk`` periods. The fabric sends a setting only from a fresh status
+copy, which comes after any acknowledge from before its own reset. After a
+fabric reset alone CONFIG is restored from the status;
 after a compute reset alone the compute domain has no applied setting, holds
 its ready outputs low, and the fabric sends CONFIG again. In the ``func``
 mode the crossings are timed by ``set_max_delay -ignore_clock_latency`` with

@@ -9,15 +9,16 @@ FAST_OUTLINE := 243.648 152.280 97.416 61.020
 FAST_GRID := M6 {0.288 2.412 5.4} M7 {0.544 4.856 10.8} M8 {1.6 1.1 5.4}
 FAST_THREADS ?= 7
 grade_make = $(MAKE) FLOW_BUILD=$(1) VIEWS_DIR=$(1)/views CHECKS_DIR=$(1)/checks \
-  DESIGN_JSON=$(ECO_SRC)/design.json FLOW_FUNC_SDC=constraints/fast/func.sdc FLOW_VT="LVT SLVT" \
+  DESIGN_JSON=$(2) FLOW_FUNC_SDC=constraints/fast/func.sdc FLOW_VT="LVT SLVT" \
   FLOW_OUTLINE="$(FAST_OUTLINE)" FLOW_GRID_STRAPS="$(FAST_GRID)" FLOW_PORT_HOLD_MARGIN=15 FLOW_BACKEND_THREADS=$(FAST_THREADS) \
   FLOORPLAN_REFERENCE=$(FLOW_BUILD)/6_final.odb LEF_REFERENCE=$(ECO_VIEWS)/$(DESIGN_TOP).lef
-FAST_MAKE = $(call grade_make,$(FAST_BUILD))
+FAST_MAKE = $(call grade_make,$(FAST_BUILD),$(ECO_SRC)/design.json)
 
-# release 2.1: the grade again with spare cells on a grid of this pitch in um
+# release 2.1: the grade again from the mended sources, with spare cells on
+# a grid of this pitch in um
 FAST_SPARES_BUILD ?= build/fast_spares
 FAST_SPARE_PITCH := 24.0
-FAST_SPARES_MAKE = $(call grade_make,$(FAST_SPARES_BUILD)) FLOW_SPARE_PITCH=$(FAST_SPARE_PITCH)
+FAST_SPARES_MAKE = $(call grade_make,$(FAST_SPARES_BUILD),$(MEND_SRC)/design.json) FLOW_SPARE_PITCH=$(FAST_SPARE_PITCH)
 
 .PHONY: fast fast-checks fast-spares fast-spares-checks
 
@@ -32,10 +33,10 @@ fast-checks: fast
 	$(FAST_MAKE) -k checks floorplan-check views-check
 
 # one stage of release 2.1, e.g. fast-spares-place
-fast-spares-%: eco1-src
+fast-spares-%: eco1-src mend-src
 	$(FAST_SPARES_MAKE) $*
 
-fast-spares: eco1-src
+fast-spares: eco1-src mend-src
 	$(FAST_SPARES_MAKE) $(FAST_SPARES_BUILD)/6_final.gds views picture
 
 # the spare check measures density around the clusters in release 2.0 too,

@@ -45,7 +45,7 @@ reason = "level request and acknowledge of the setting and status handshakes, ea
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.set_data*", "u_settings.stat_data*"]
-reason = "setting and status words, held from before the request rises until after the acknowledge, and loaded on the synchronized request"
+reason = "setting and status words, held from before the request rises until after the acknowledge, across a reset of either side too, since neither side starts a transfer before the last one has ended; taken on the synchronized request"
 
 [[crossing]]
 scheme = "reset"

@@ -1,9 +1,10 @@
 include = ["signoff/interp_fast_spares.limits.toml", "signoff/interp_power.toml", "signoff/interp_common.toml"]
-design = "build/eco1/src/design.json"
+design = "build/mend/src/design.json"
 patience = 4
 
-# release 2.1: release 2.0 built again with clusters of spare cells over
-# the standard-cell area, for later fixes in metal only
+# release 2.1: release 2.0 built again from the mended sources, with
+# clusters of spare cells over the standard-cell area, for later fixes in
+# metal only
 [files]
 synth = "build/fast_spares/1_synth.v"
 odb = "build/fast_spares/6_final.odb"
