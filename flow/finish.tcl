@@ -8,7 +8,8 @@ foreach lib [concat $slow_libs $macro_libs] {
 foreach lib [concat $fast_libs $macro_libs] {
   read_liberty -corner ff $lib
 }
-read_db $build_dir/5_4_eco.odb
+# a release with a fix stage finishes from its result
+read_db $build_dir/[expr {[flow_setting FLOW_FIX_CLOCK_SLEW {}] ne "" ? "5_5_fix" : "5_4_eco"}].odb
 
 # fill: plain fillers only, since decaps added over finished wiring can
 # break M1 spacing to it

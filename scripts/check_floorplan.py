@@ -377,8 +377,10 @@ def selftest(db, settings, path, reference=None):
         inst.setLocation(layout.bend[0] + 5000, layout.bend[1] + 5000)
         return "notch"
 
+    # a spare flop's scan input is on a dont_touch tie net, so the chain
+    # damage takes a flop of a chain
     def break_chain(block):
-        inst = next(inst for inst in block.getInsts() if inst.getMaster().getName() == SCAN_FLOP)
+        inst = next(inst for inst in block.getInsts() if inst.getMaster().getName() == SCAN_FLOP and not clock_tied(inst))
         inst.findITerm("SI").disconnect()
         return "chains"
 
