@@ -524,6 +524,17 @@ the wires of the nets that it reroutes, so that their old tracks are free
 again, a stop of the detailed router on a pin without access is routed
 again, and a round stops if its detailed routes keep a violation.
 
+A release may add a fix stage after the ECO rounds (``flow/fix.tcl``),
+set by ``FLOW_FIX_CLOCK_SLEW`` and ``FLOW_FIX_REROUTE_NETS``; only release
+2.1 sets them. It times the clock gates' registers at TT on the extracted
+wires and clones every gate whose registers see a clock slew over the
+stage's bar, as the tree stage clones, and it routes the named nets again.
+The tree stage sizes a gate for 50 ps at SS on placement wires, which in
+release 2.1 left one gate whose far registers saw 64.9 ps at TT once
+routed, against sign-off's 60 ps; the stage's bar is 55 ps. The stage
+repairs nothing, fails on any negative slack or routing violation, and
+times the gates again on its result, failing if any is still over the bar.
+
 Functional ECO of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -796,9 +807,15 @@ Spare cells (release 2.1)
 -------------------------
 
 Release 2.1 is release 2.0 built again with spare cells, so that a fix
-found after tape-out can be made in the metal layers alone. Function,
-outline, pins, macro places, scan chains and clock gating are release
-2.0's, and so are the stages and scripts. The spare stage is switched on by
+found after tape-out can be made in the metal layers alone. Outline, pins,
+macro places, scan chains and clock gating are release 2.0's, and so are
+the stages and scripts. Its function is release 2.0's with two mends
+(``mend/rtl.patch`` on release 1.1's patched sources, in
+``build/mend/src``): a cache write with an empty mask leaves the skid
+buffer without entering the write buffer or the write sequence, and the
+compute domain loads its first status word 16 cycles after its reset
+(section Clocks and resets). Releases 1.0.1, 1.1 and 2.0 do not carry
+them. The spare stage is switched on by
 the flow setting ``FLOW_SPARE_PITCH`` (the grid pitch in um); without it
 the stages build release 2.0 unchanged. Make builds release 2.1 in
 ``build/fast_spares`` (``make fast-spares``), and its sign-off

@@ -33,3 +33,6 @@ fast_02,place (1.2 GHz grade LVT only),2,57175,,7064,243.648 x 152.280,,-26.3,-2
 fast_02,sign-off (1.2 GHz grade),2,57175,58507,7064,243.648 x 152.280,,6.2,0,6.3,0,0,,fast_02.rst
 spares_01,place (release 2.1 LVT only),2,57175,,7064,243.648 x 152.280,53.9,-26.0,-200.3,19.5,,,,spares_01.rst
 spares_01,sign-off (release 2.1; netlist name fault),2,57175,59165,7064,243.648 x 152.280,,6.1,0,5.3,0,0,,spares_01.rst
+spares_02,place (release 2.1 mended LVT only),2,59195,,7068,243.648 x 152.280,54.5,-47.8,-1349.8,19.9,,,,spares_02.rst
+spares_02,sign-off before the fix stage (clock slew and one V1 marker),2,59195,61250,7068,243.648 x 152.280,,15.8,0,5.6,0,1,,spares_02.rst
+spares_02,sign-off (release 2.1 mended),2,59195,61251,7068,243.648 x 152.280,,18.0,0,5.8,0,0,,spares_02.rst

@@ -44,3 +44,18 @@ interp_fast,setup_slack_ns,0.006225
 interp_fast,synth_cells,57175
 interp_fast,timed_endpoints,31350
 interp_fast,wire_length_um,295313
+interp_fast_spares,bench_latency_cycles,14
+interp_fast_spares,bench_wave_cycles,256
+interp_fast_spares,cell_area_um2,8073.3
+interp_fast_spares,core_area_um2,36252.2
+interp_fast_spares,die_area_um2,37102.7
+interp_fast_spares,excepted_endpoints,156
+interp_fast_spares,exceptions,15
+interp_fast_spares,hold_slack_ns,0.005777
+interp_fast_spares,max_delays_ns,2.833
+interp_fast_spares,period_ns,0.833
+interp_fast_spares,power_mw,53.5681
+interp_fast_spares,setup_slack_ns,0.017985
+interp_fast_spares,synth_cells,59195
+interp_fast_spares,timed_endpoints,31378
+interp_fast_spares,wire_length_um,305803

@@ -10,33 +10,72 @@ and the Y slot p2 = j x dP2 + p1 in binary32. It is hardened flat on ASAP7 at
 outline with the sequencer in its northeast notch, and in a 1.2 GHz grade
 (833 ps) that drops into the same place.
 
-**Release 2.1, the 1.2 GHz grade with spare cells: built once, not signed
-off.** It is release 2.0 built again with 50 clusters of spare cells over
-the standard-cell area, so that a fix found after tape-out can be made in
-metal only (document "Interpolation unit specification", section Spare
-cells). Each cluster holds two `INVx1`, one `INVx2`, one `BUFx2`, two
-`NAND2x1`, two `NOR2x1`, one `AOI21x1`, one `OAI21x1`, one `XNOR2x1` and
-one scan flop `SDFHx1`, with every input on one `TIELOx1` and every output
-open: 600 spare cells and 50 tie cells, 1.1% of the placed cells, in 69.3
-um2 (0.35% of the rows). The clusters stand on a 24.0 x 21.45 um grid
-whose columns run down the memory channels, with a bar of 28.7 um
-(Manhattan) from any register or clock gate to the nearest full cluster;
-the first build measured 22.57 um at most and 10.52 um on average. The
-spare stage is off unless `FLOW_SPARE_PITCH` is set (`make fast-spares`,
-build folder `build/fast_spares`), and its sign-off configuration is
-`interp_fast_spares`.
+**Release 2.1, the 1.2 GHz grade with spare cells and two mends: signed off.**
+It is release 2.0 built again from sources with two mends, with 50
+clusters of spare cells over the standard-cell area, so that a fix found
+after tape-out can be made in metal only (document "Interpolation unit
+specification", sections Spare cells and Clocks and resets). It is the
+only release that carries the mends:
 
-The first build (run spares_01, commit 0536aaa's flow) closed timing as
-release 2.0 did (setup +6.1 ps at SS, hold +5.3 ps at FF, DRC and LVS
-clean), but it gave each tie cell and its net the same name, so the
-written netlist declares one name twice: sign-off stopped on every check
-that reads the netlist, and the own scan, clock and stall reports stopped
-too. The spare stage now names the net apart; release 2.1 has not been
-built since, and its items stand in `signoff/pending`. `make signoff` now
-builds release 1.0.1, its ECO to release 1.1 and release 2.1 in two lanes
-and runs the three sign-off runs as each lane's databases are ready; it no
-longer rebuilds release 2.0, which release 2.1 replaces for tape-out and
-which keeps its record from run fast_02 (`make fast` still builds it).
+- A cache write with an empty mask has no effect, as the interface states:
+  it leaves the skid buffer without entering the write buffer or the write
+  sequence.
+- After a compute reset the compute domain loads its first status word 16
+  `clk` cycles after the reset, so the fabric never captures a word that
+  changes under it.
+
+Each cluster holds two `INVx1`, one `INVx2`, one `BUFx2`, two `NAND2x1`, two
+`NOR2x1`, one `AOI21x1`, one `OAI21x1`, one `XNOR2x1` and one scan flop
+`SDFHx1`, with every input on one `TIELOx1` and every output open: 600 spare
+cells and 50 tie cells, 1.1% of the placed cells, in 69.3 um2 (0.35% of the
+rows). The clusters stand on a 24.0 x 21.45 um grid whose columns run down
+the memory channels, with a bar of 28.7 um (Manhattan) from any register or
+clock gate to the nearest full cluster; run spares_02 measured 22.41 um at
+most and 10.49 um on average. The mends are `mend/rtl.patch` on release
+1.1's patched sources (`build/mend/src`, `make mend-tests` for their tests),
+the spare stage is off unless `FLOW_SPARE_PITCH` is set, and `make
+fast-spares` builds the release in `build/fast_spares`. Its sign-off
+configuration is `interp_fast_spares`.
+
+Run spares_02 built it from synthesis on commit f528e6b, with a fix stage
+added after its first sign-off (commit 47a4df8), and `signoff run
+signoff/interp_fast_spares.toml --record` on that build gave SIGNOFF PASS
+(29 checks passed): setup +18.0 ps at SS, hold +17.1 ps at SS and +5.8 ps
+at FF, clock skew 29.8 ps, port skew 13.0 ps and clock slew 54.0 ps at TT,
+DRC and LVS clean, static IR drop 1.12% on `VDD` and 1.42% on `VSS`
+(estimates). `signoff run --release` on the same build then gave SIGNOFF
+PASS (30 checks passed). Every own check passed on its database, and the
+mends' tests pass on its sources and fail on release 1.1's. The first
+sign-off of that build failed on two items, which the fix stage
+(`flow/fix.tcl`) mends on the routed database: one clock gate's far
+registers saw 64.9 ps of clock slew at TT against sign-off's 60 ps, so the
+gate is cloned, and one V1 via stood 23 nm corner to corner from another,
+so its net is routed again with that via blocked. `make signoff` was not
+run in one pass this session: release 2.1 was built by `make
+fast-spares`, and releases 1.0.1 and 1.1 beside it by `make
+release-builds`, whose sign-off runs passed again (29 and 30 checks, the
+record check included).
+
+**Defects of releases 1.0.1, 1.1 and 2.0.** These releases keep their
+databases and sign-off records, and carry both defects that release 2.1
+mends:
+
+- An empty-mask cache write to a slot that the current wave uses hangs the
+  unit for good. The write joins the write sequence, so the pixels of its
+  slot taken after it wait for it, and it waits at the head of the write
+  buffer until its slot is busy in neither half, which never happens while
+  the wave waits for those pixels. `pix_ready` then stays low, and
+  `cw_ready` falls too once later writes fill its skid buffer, until a
+  compute reset.
+- A compute reset of 3 to 6 `clk` cycles can break the status handshake.
+  The compute side loads a new status word at the first edge after its
+  reset, while the fabric may still be capturing the old one, so STATUS
+  and CONFLICTS can read a word that the compute domain never held, and the
+  loop can carry several requests until a fabric reset or a compute reset
+  of seven cycles or more.
+
+The first build of release 2.1 (run spares_01, not a release) carried
+both as well.
 
 **Release 2.0, the 1.2 GHz grade of release 1.1: signed off.** It has
 release 1.1's function and cycle behaviour at every port with `clk` at
@@ -65,10 +104,10 @@ script with its make target, which `make signoff` does not run.
 
 | Configuration | Release | State at this commit | Run, commit |
 |---|---|---|---|
-| `interp_fast_spares` | 2.1, 1.2 GHz grade with spare cells | SIGNOFF FAIL on a netlist name fault (20 checks passed, 9 stopped); flow fixed, not rebuilt | spares_01, flow of 0536aaa |
-| `interp_fast` | 2.0, 1.2 GHz grade | SIGNOFF PASS, release check passed; no longer built by `make signoff` | fast_02, 709eec7 |
-| `interp_eco1` | 1.1, ECO on 1.0.1 | SIGNOFF PASS, release check passed | fast_02, 709eec7 (first eco1_02, 85199c2) |
-| `interp` | 1.0.1 | SIGNOFF PASS, release check passed | fast_02, 709eec7 (first route_07, 4f7d6e5) |
+| `interp_fast_spares` | 2.1, 1.2 GHz grade with spare cells and the two mends | SIGNOFF PASS, release check passed | spares_02, 47a4df8 |
+| `interp_fast` | 2.0, 1.2 GHz grade | SIGNOFF PASS, release check passed; carries both defects; no longer built by `make signoff` | fast_02, 709eec7 |
+| `interp_eco1` | 1.1, ECO on 1.0.1 | SIGNOFF PASS, release check passed; carries both defects | fast_02, 709eec7 (first eco1_02, 85199c2); passed again in spares_02 |
+| `interp` | 1.0.1 | SIGNOFF PASS, release check passed; carries both defects | fast_02, 709eec7 (first route_07, 4f7d6e5); passed again in spares_02 |
 
 **Release 1.1 (interface version 2), an ECO on release 1.0.1, signed
 off.** A word write to CONFLICTS now clears the replay count, STATUS bit 0
@@ -117,6 +156,41 @@ Placed cells of run route_07 by unit (`make picture`), with routing, power
 and fill hidden. The six parameter-cache memories line the north edge, the
 pixel buffer sits at the bend, and the legend fills the northeast notch kept
 for the sequencer. Clock-tree cells are only outlined.
+
+## Release 2.1: spare cells and the two mends
+
+![Placed cells by unit, release 2.1, run spares_02](runs/units_spares_02.png)
+
+Placed cells of release 2.1 by unit (`make fast-spares`), drawn as for the
+other releases; the spare and tie cells belong to no unit and are not
+drawn.
+
+Figures are from run spares_02 (sign-off on commit 47a4df8's flow).
+Timing is sign-off's, on parasitics extracted from the routed layout, with
+5% OCV. Memory-related figures rest on the typical-only SRAM views and are
+estimates. `runs/spares_02.rst` compares each stage and class of worst
+path with release 2.0's run fast_02.
+
+| Target | Requirement | Result | Source |
+|---|---|---|---|
+| compute clock, setup at SS | 833 ps, slack not negative | +18.0 ps | sign-off |
+| hold at SS, TT and FF, `func` and `shift` | slack not negative | SS +17.1 ps, FF +5.8 ps | sign-off |
+| scan shift at 100 MHz | slack not negative | setup +4.91 ns, hold as above | sign-off |
+| placed timing at SS before the tree, LVT only | within 5% of the period (42 ps) | -47.8 ps, missed; the tree stage closed it | placement stage |
+| stall to every clock-gate enable, SS | met in the cycle it arrives | +47.8 ps to 435 register gates, +40.0 ps to the 8 memory gates | stall report |
+| register skew of `clk` | at most 40 ps at SS and FF | 29.8 ps at SS, 27.0 ps at FF | clock report |
+| memory clock lead over input registers at FF | 20 to 40 ps | 23.9 to 33.0 ps (mean of each memory's input registers) | clock report |
+| latency, cycles per wave | at most 17, 256 | 14, 256 | sign-off, bench `workload` at 833 ps |
+| SLVT share | at most 32% | 0.28% (171 of 61,251 cells), all from setup repair | SLVT share check |
+| outline, pins, ports | release 1.0.1's | same (sign-off's frozen check); die 37,102.7 um2 | sign-off; floorplan check, LEF check |
+| scan chains | eight, within 2% | 883 and 884 flops, spread 0.11% | floorplan and chain check |
+| spare cells | the plan's mix in 50 clusters, every register and clock gate within 28.7 um of a full cluster | 50 clusters of the planned mix, 600 spares and 50 ties, no spare in a chain or on a clock net; largest distance 22.41 um, mean 10.49 um | spare check |
+| static IR drop | at most 3% per rail | `VDD` 1.12% (7.8 mV), `VSS` 1.42% (9.9 mV), estimate | sign-off |
+| power on the sustained workload | none stated | 53.6 mW, of which 23.2 mW memories, 6.9 mW clock and 1.0 mW leakage, estimate | sign-off |
+| placed cells | about 52,000 | 61,251 (59,195 synthesized) | sign-off |
+| clock slew at registers, TT | at most 60 ps (sign-off) | 54.0 ps | sign-off |
+| clock skew, port skew (sign-off) | within sign-off's bars | 29.8 ps, 13.0 ps | sign-off |
+| DRC, LVS | clean | 0 markers judged, LVS passed | sign-off |
 
 ## Release 2.0: the 1.2 GHz grade
 
@@ -307,35 +381,61 @@ Closed, releases 1.0.1 and 1.1:
   ignored (`runs/eco1_01.rst`).
 
 Closed, release 2.1:
-- The spare plan in the specification, with its count, mix, grid, reach at
-  833 ps and protection, reviewed before the first run (design review rows
-  S1 to S8); the spare stage, off by default; the own spare check with
-  eight damaged copies, each of which fails.
-- A first build with 50 clusters whose stage figures match release 2.0's
-  and whose timing, DRC and LVS pass at sign-off (run spares_01).
+- The two mends (`mend/rtl.patch`) in release 2.1's sources, each with a
+  test that fails on release 1.1's sources and passes on the mended ones
+  (`make mend-tests`, in CI and in `make signoff`); the specification's
+  handshake paragraph and the status crossing's reason now describe the
+  mended design.
+- The interface and integration documents settled where a reader had to
+  guess: transfers sampled in a fabric reset, the order of clauses across
+  waves, reads of any size, the STATUS bits, an empty clause's grant cost,
+  the age of the CONFLICTS copy (at most 16 `hclk` cycles; 11.0 measured),
+  the ready rise after a compute reset (within 40 `hclk` cycles; 22.2
+  measured), setting changes during a stall, CONFIG after a fabric reset
+  during a restore, and when `hclk` must run.
+- The spare plan in the specification, reviewed before the first run
+  (design review rows S1 to S8), the spare stage, off by default, and the
+  own spare check with eight damaged copies, each of which fails.
+- Release 2.1 from the mended sources with 50 clusters, signed off with
+  every own check passing (run spares_02). A fix stage on the routed
+  database (`flow/fix.tcl`, off unless its settings are given) cloned one
+  clock gate over the clock slew bar and rerouted one net whose V1 via
+  broke the corner spacing; its own re-timing fails on the unfixed
+  database, as it should.
 
 Open, release 2.1:
-- Not signed off: the first build named each tie cell and its net alike,
-  which stopped nine sign-off checks and three own checks (run spares_01).
-  The flow is fixed and has not been rebuilt. The one pass of `make
-  signoff` asked for (within about five hours, the three sign-off runs side
-  by side) has not been run.
-- The rebuild of release 2.0 from a new clone, to compare with run
-  fast_02's checksums, matched the synthesized netlist and the floorplan,
-  placement and tree databases byte for byte; it was stopped in its first
-  ECO round for memory (two detailed routers at about 22 GB each) and its
-  final comparison is still to come.
+- `make signoff` was not run in one pass from a new clone for this
+  release. Release 2.1 was built by `make fast-spares` with releases 1.0.1
+  and 1.1 beside it, and the fix stage was added after the first sign-off
+  and run on that build. The rebuild of release 2.0 was not finished
+  either; its synthesis matched run fast_02's netlist byte for byte.
+- Placed timing was -47.8 ps, over the 42 ps that the grade allows at
+  placement; the tree stage closed it with 83 SLVT cells. Synthesis of the
+  mended sources gave 2,020 more cells than release 2.0's, 1,537 of them
+  in lane 1 and 409 in the perspective unit, whose sources did not change;
+  the cause in the mapper was not traced.
+- The fix stage's via blockage names a place and a net from the first
+  sign-off of this build. A later build of release 2.1 whose routes differ
+  may need other entries, and the stage fails if its net is missing.
+- The tree stage sizes a clock gate for 50 ps at SS on placement wires and
+  clones it only when the largest size misses that; one gate reached
+  64.9 ps at TT after routing. The stage's rule is kept for the other
+  releases, whose databases it built, and release 2.1 relies on the fix
+  stage instead.
+- `empty_write` checks only attribute 0's coefficients, so an empty write
+  that wrongly landed at its own attribute would go unseen, and
+  `status_reset` reads the synchronizers by name.
 - A stall term that must sit in series with the stall at a far memory gate
-  costs 42 to 73 ps against +42.3 ps and is out of reach of a metal-only
+  costs 42 to 73 ps against +40.0 ps and is out of reach of a metal-only
   fix; the plan puts new stall terms on the register side of the gate's
   enable instead (design review row S1). No trial fix has been run.
-- The spare stage is not in CI. `.ci/run` with its two lanes passed in a
-  new clone beside the project with an empty HOME in 1,257 s, against
-  1,690 s before; that is still just over the 20 minutes aimed at.
-- Power and IR drop of release 2.1 were not measured; the estimate is
-  release 2.0's 1.11% and 1.39%.
+- The spare stage and the fix stage are not in CI. `.ci/run` passed in a
+  new clone beside the project with an empty HOME in 467 s on commit
+  47a4df8, with the mends' tests in its checks lane.
 
 Open, release 2.0:
+- Both defects above (the empty-mask cache write and the status loop after
+  a short compute reset), which only release 2.1 mends.
 - The ECO stage keeps an extra hold margin (15 ps) on the `scan_in` ports
   only, because sign-off picks the port budgets' reference register by its
   own rule; the other inputs rely on the flow's own timing agreeing with
@@ -356,6 +456,7 @@ Open, release 2.0:
   grade, the release checks, the path reports) slowed them.
 
 Open, releases 1.0.1 and 1.1:
+- Both defects above, which only release 2.1 mends.
 - The ECO's repair times the functional constraints with `scan_en` free,
   which covers every scan link at SS and FF; the shift mode is checked by
   `eco/shift.tcl` and by sign-off but has no repair of its own. It passed
@@ -394,13 +495,14 @@ which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off's lock, design, bench, mutant and coverage checks, the ECO's patches applied and `interp_eco1`'s lock, design and bench checks, the lock checks of `interp_fast` and `interp_fast_spares` (the grades' RTL is release 1.1's), the own simulations at `LANES` 1 and 3, the flow through placement, sign-off's early check and the floorplan check |
+| `make ci` | the test command: model tests, sign-off's lock, design, bench, mutant and coverage checks, the ECO's patches applied and `interp_eco1`'s lock, design and bench checks, the lock checks of `interp_fast` and `interp_fast_spares`, the own simulations at `LANES` 1 and 3, the mends' tests, the flow through placement, sign-off's early check and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/interp/` |
-| `make signoff` | two lanes side by side: every stage of release 1.0.1 to GDS, the views and the picture, the ECO of release 1.1 with its views, then `signoff run` of `interp` and `interp_eco1` and the own checks on both; and release 2.1 to GDS with its views, then `signoff run` of `interp_fast_spares` and the own checks with the spare check |
+| `make signoff` | two lanes side by side: every stage of release 1.0.1 to GDS, the views and the picture, the ECO of release 1.1 with its views, then `signoff run` of `interp` and `interp_eco1` and the own checks on both; and release 2.1 to GDS with its views, then `signoff run` of `interp_fast_spares`, the own checks with the spare check, and the mends' tests |
 | `make eco1` | the patched copy of the sources, its synthesis, the ECO's stages on release 1.0.1's database, and release 1.1's GDS, views and pictures in `build/eco1/` |
 | `make eco1-checks` | the own checks and the views' read-back on release 1.1's database |
 | `make fast` | the 1.2 GHz grade from the patched copy of the sources to GDS, views and picture in `build/fast/`; `make fast-place`, `fast-cts` and so on run one stage |
-| `make fast-spares` | release 2.1: the grade with the spare stage, to GDS, views and picture in `build/fast_spares/`; `make fast-spares-place` and so on run one stage |
+| `make fast-spares` | release 2.1: the grade from the mended sources with the spare stage and the fix stage, to GDS, views and picture in `build/fast_spares/`; `make fast-spares-place` and so on run one stage |
+| `make mend-src`, `make mend-tests` | release 2.1's sources in `build/mend/src`; the mends' tests on them, and the same tests failing on release 1.1's sources |
 | `make fast-spares-checks` | the own checks, the floorplan check, the views' read-back and the spare check on release 2.1's database |
 | `make fast-checks` | the own checks, the floorplan check against release 1.0.1 and the views' read-back on the grade's database |
 | `make path-classes` | worst slack by class of paths, setup at SS and hold at FF, on extracted parasitics (`make fast-path-classes` for the grade); a report for the run records, not a check |
