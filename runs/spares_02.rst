@@ -53,7 +53,11 @@ to 390 ps on each status bit and 3,200 compute resets of 3 to 12 cycles;
 with no delay the old sources show no torn capture, only loop faults. The
 same test measures the ready rise after a compute reset with a setting
 change in flight (22.2 hclk cycles at most, against the interface's 40)
-and the age of the CONFLICTS copy (11.0 hclk cycles at most, against 16).
+the age of the CONFLICTS copy (11.0 hclk cycles at most, against 16), and
+the rise of STATUS bit 1 after a compute reset starts (16.9 hclk cycles at
+most, against the interface's 20; 10.5 on release 1.1's sources, since the
+restart wait delays the first status word that shows no setting). The
+last check was added after the build and fails on a bar of 15.
 The locked bench passed on the mended sources (14 of 14), as did sign-off's
 coverage and mutant checks, whose survivors are the two listed before.
 

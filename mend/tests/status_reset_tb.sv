@@ -166,6 +166,10 @@ module status_reset_tb;
   int restart_max;
   int restart_min;
   time ready_max;
+  time invalid_max;
+  time reset_fall;
+  logic timing_invalid;
+  logic invalid_pending;
 
   initial begin
     reset_count = 0;
@@ -177,6 +181,24 @@ module status_reset_tb;
     restart_max = 0;
     restart_min = 0;
     ready_max = 0;
+    invalid_max = 0;
+    timing_invalid = 1'b0;
+    invalid_pending = 1'b0;
+  end
+
+  // STATUS bit 1 (no applied setting) after a compute reset starts
+  always @(negedge rst_n) begin
+    if (timing_invalid) begin
+      reset_fall = $time;
+      invalid_pending = 1'b1;
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (invalid_pending && u_ahb.copy_valid === 1'b0) begin
+      invalid_max = $time - reset_fall > invalid_max ? $time - reset_fall : invalid_max;
+      invalid_pending = 1'b0;
+    end
   end
 
   task automatic loop_fault(input string message);
@@ -441,6 +463,7 @@ module status_reset_tb;
 
     // ready rise after a compute reset, with a setting change sent shortly
     // before it, so that a transfer is often in flight at the reset
+    timing_invalid = 1'b1;
     for (int n = 0; n < 200; n++) begin
       logic [2:0] value;
       time        release_time;
@@ -460,6 +483,13 @@ module status_reset_tb;
       ready_max = $time - release_time > ready_max ? $time - release_time : ready_max;
       #(random_range(20, 60) * clk_period);
     end
+    timing_invalid = 1'b0;
+    if (invalid_pending) begin
+      error("STATUS bit 1 did not rise after the last compute reset");
+    end
+    if (invalid_max > 20 * hclk_period) begin
+      error($sformatf("STATUS bit 1 rose %0d ps after a compute reset started, over 20 hclk cycles", invalid_max));
+    end
     if (age_max > 16 * hclk_period) begin
       error($sformatf("the status copy was %0d ps old, over 16 hclk cycles", age_max));
     end
@@ -467,9 +497,10 @@ module status_reset_tb;
       error($sformatf("ready outputs rose %0d ps after the release, over 40 hclk cycles", ready_max));
     end
 
-    $display("status_reset: clk %0d ps, resets %0d, loads %0d, captures %0d, torn %0d, loop faults %0d, restart max %0d min %0d clk, ready max %0.1f hclk, copy age max %0.1f hclk",
+    $display("status_reset: clk %0d ps, resets %0d, loads %0d, captures %0d, torn %0d, loop faults %0d, restart max %0d min %0d clk, ready max %0.1f hclk, copy age max %0.1f hclk, status invalid max %0.1f hclk",
              clk_period, reset_count, load_count, capture_count, torn_count, loop_fault_count, restart_max,
-             restart_min, real'(ready_max) / hclk_period, real'(age_max) / hclk_period);
+             restart_min, real'(ready_max) / hclk_period, real'(age_max) / hclk_period,
+             real'(invalid_max) / hclk_period);
     if (torn_count == 0 && loop_fault_count == 0 && error_count == 0) begin
       $display("STATUS_RESET PASS");
     end else begin
