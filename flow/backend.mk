@@ -21,7 +21,7 @@ STAMP_cts = flow/cts.tcl flow/scan_order.tcl flow/scan.tcl flow/settings.tcl $(F
 STAMP_grt = flow/grt.tcl flow/decap.tcl flow/wide_nets.tcl flow/settings.tcl $(FLOW_FUNC_SDC)
 STAMP_route = flow/route.tcl flow/settings.tcl
 STAMP_eco = flow/eco.tcl flow/wide_nets.tcl flow/settings.tcl $(FLOW_FUNC_SDC)
-STAMP_fix = flow/fix.tcl flow/settings.tcl $(FLOW_FUNC_SDC)
+STAMP_fix = flow/fix.tcl flow/v1_corner.tcl flow/settings.tcl $(FLOW_FUNC_SDC)
 STAMP_finish = flow/finish.tcl flow/settings.tcl $(FLOW_FUNC_SDC)
 STAMP_gds = flow/gds.py
 STAMP_views = flow/views.tcl flow/settings.tcl $(FLOW_FUNC_SDC)
@@ -52,14 +52,17 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(call stamp,eco)
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_eco.odb $(call stamp,eco)
 	ECO_ROUND=2 $(BACKEND_RUN) -log $(FLOW_BUILD)/logs/5_4_eco.log flow/eco.tcl
 
-# the fix stage, for a release whose sign-off found a clock gate over the
-# clock slew bar (FLOW_FIX_CLOCK_SLEW, ps at TT) or a DRC marker on a net
-# (FLOW_FIX_REROUTE_NETS, FLOW_FIX_VIA_BLOCKS); its settings go into its
-# own digest only, so the stages before it keep theirs
+# the fix stage on the routed database, switched on by FLOW_FIX_CLOCK_SLEW
+# (the clock slew bar at the clock gates' registers, ps at TT). It also
+# reroutes the nets of V1 cuts closer corner to corner than
+# FLOW_FIX_V1_CORNER (nm) to another V1, and any nets named in
+# FLOW_FIX_REROUTE_NETS with V1 blocked at FLOW_FIX_VIA_BLOCKS (x y in um).
+# Its settings go into its own digest only, so the stages before it keep
+# theirs
 $(FLOW_BUILD)/stamps/fix.md5: FORCE
 	@mkdir -p $(@D)
 	@md5sum $(STAMP_fix) > $@.new
-	@echo "$(FLOW_SETTINGS); fix $(FLOW_FIX_CLOCK_SLEW) $(FLOW_FIX_REROUTE_NETS) $(FLOW_FIX_VIA_BLOCKS)" >> $@.new
+	@echo "$(FLOW_SETTINGS); fix $(FLOW_FIX_CLOCK_SLEW) $(FLOW_FIX_V1_CORNER) $(FLOW_FIX_REROUTE_NETS) $(FLOW_FIX_VIA_BLOCKS)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_BUILD)/5_5_fix.odb: $(FLOW_BUILD)/5_4_eco.odb $(call stamp,fix)

@@ -18,10 +18,11 @@ FAST_MAKE = $(call grade_make,$(FAST_BUILD),$(ECO_SRC)/design.json)
 # a grid of this pitch in um
 FAST_SPARES_BUILD ?= build/fast_spares
 FAST_SPARE_PITCH := 24.0
-# its sign-off in run spares_02 found one clock gate over the 60 ps clock
-# slew bar at TT (64.9 ps) and a V1 corner spacing marker at the via of one
-# net, which the fix stage mends on the routed database
-FAST_SPARES_FIX := FLOW_FIX_CLOCK_SLEW=55 FLOW_FIX_REROUTE_NETS=clkbal_net3197 FLOW_FIX_VIA_BLOCKS="102.825 54.729"
+# the fix stage clones any clock gate whose registers see more than 55 ps
+# of clock slew at TT once routed, and reroutes the nets of V1 cuts that
+# stand closer than 23 nm corner to corner to another V1, which the rule
+# deck forbids and the router's rules allow
+FAST_SPARES_FIX := FLOW_FIX_CLOCK_SLEW=55 FLOW_FIX_V1_CORNER=23
 FAST_SPARES_MAKE = $(call grade_make,$(FAST_SPARES_BUILD),$(MEND_SRC)/design.json) FLOW_SPARE_PITCH=$(FAST_SPARE_PITCH) $(FAST_SPARES_FIX)
 
 .PHONY: fast fast-checks fast-spares fast-spares-checks

@@ -3,17 +3,24 @@ set_thread_count $backend_threads
 
 # a fix stage on the routed database, after the ECO rounds. Steps: find
 # (the clock gates whose sinks' slew at TT exceeds the bar, on the ECO's
-# extracted wires), edit (clone those gates, reroute their nets and any
-# named nets) and check (find again on the result, which must find none)
+# extracted wires, and the routed V1 cuts that stand closer than the V1 bar
+# corner to corner to another V1), edit (clone those gates and reroute
+# their nets, and reroute the nets of those cuts with V1 blocked at them,
+# as well as any named nets) and check (find again on the result, which
+# must find none)
+source flow/v1_corner.tcl
 set step $::env(FIX_STEP)
 set slew_bar [flow_setting FLOW_FIX_CLOCK_SLEW 0]
+set v1_bar [flow_setting FLOW_FIX_V1_CORNER 0]
 set reroute_nets [flow_setting FLOW_FIX_REROUTE_NETS {}]
 set via_blocks [flow_setting FLOW_FIX_VIA_BLOCKS {}]
 set gate_list $build_dir/5_5_fix_gates.txt
+set cut_list $build_dir/5_5_fix_cuts.txt
 set start [expr {$step eq "check" ? "5_5_fix" : "5_4_eco"}]
 
 read_db $build_dir/$start.odb
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 proc sink_pins {net} {
   set pins {}
@@ -78,15 +85,50 @@ if {$step in {find check}} {
     puts [format "fix %s: gate %s, sink slew %.1f ps at TT" $step {*}$entry]
   }
   puts "fix $step: [llength $found] clock gates over $slew_bar ps at TT"
+
+  set cuts {}
+  if {$v1_bar > 0} {
+    set def_file $build_dir/5_5_fix_$step.def
+    write_def $def_file
+    set cuts [v1_corner_find $def_file [expr {int(round($v1_bar * $dbu / 1000.0))}]]
+    file delete $def_file
+    foreach cut $cuts {
+      lassign $cut net x y distance partner
+      puts [format "fix %s: V1 of %s at %.3f %.3f, %.1f nm corner to corner from a V1 of %s" \
+        $step $net [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {1000.0 * $distance / $dbu}] $partner]
+    }
+    puts "fix $step: [llength $cuts] V1 cuts closer than $v1_bar nm corner to corner"
+  }
+
   if {$step eq "check"} {
-    if {[llength $found]} {
-      error "fix: [llength $found] clock gates still over the bar: $found"
+    if {[llength $found] || [llength $cuts]} {
+      error "fix: [llength $found] clock gates still over the bar ($found) and [llength $cuts] V1 cuts under it"
     }
     exit
   }
   set channel [open $gate_list w]
   puts $channel [join $found "\n"]
   close $channel
+  set channel [open $cut_list w]
+  foreach cut $cuts {
+    puts $channel [lrange $cut 0 2]
+  }
+  close $channel
+  exit
+}
+
+set channel [open $gate_list]
+set gates [lsearch -all -inline -not [split [read $channel] "\n"] {}]
+close $channel
+set channel [open $cut_list]
+set cuts [lsearch -all -inline -not [split [read $channel] "\n"] {}]
+close $channel
+
+# nothing found and nothing named: the routed database passes unchanged
+if {![llength $gates] && ![llength $cuts] && ![llength $reroute_nets] && ![llength $via_blocks]} {
+  puts "fix: nothing to fix, the database is kept as it is"
+  write_db $build_dir/5_5_fix.odb
+  file copy -force $build_dir/$start.spef $build_dir/5_5_fix.spef
   exit
 }
 
@@ -106,10 +148,6 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_la
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-$max_layer 0.2
-
-set channel [open $gate_list]
-set gates [lsearch -all -inline -not [split [read $channel] "\n"] {}]
-close $channel
 
 global_route -start_incremental
 
@@ -191,11 +229,21 @@ foreach inst [$block getInsts] {
 }
 check_placement
 
-# nets named by sign-off's DRC markers are routed again whole. The detailed
-# router does not model the deck's V1 corner spacing and takes the same pin
-# access again, so a V1 blockage covers the marked via (x y in um) while the
-# net is routed, and is removed after
-foreach name $reroute_nets {
+# the nets of the V1 cuts found, and any named nets, are routed again
+# whole. The detailed router does not model the deck's V1 corner spacing
+# and would take the same pin access again, so a V1 blockage covers each
+# found cut (and each named place, x y in um) while the nets are routed,
+# and is removed after
+set blocks {}
+foreach cut $cuts {
+  lassign $cut name x y
+  lappend reroute_nets $name
+  lappend blocks $x $y
+}
+foreach {x y} $via_blocks {
+  lappend blocks [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+}
+foreach name [lsort -unique $reroute_nets] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "fix: no net $name"
@@ -204,13 +252,11 @@ foreach name $reroute_nets {
 }
 set blockages {}
 set cut_layer [[ord::get_db_tech] findLayer V1]
-foreach {x y} $via_blocks {
-  set half 15
-  set x [expr {round($x * 1000)}]
-  set y [expr {round($y * 1000)}]
+set half [expr {15 * $dbu / 1000}]
+foreach {x y} $blocks {
   lappend blockages [odb::dbObstruction_create $block $cut_layer \
     [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
-  puts "fix: V1 blocked at [expr {$x / 1000.0}] [expr {$y / 1000.0}] while routing"
+  puts [format "fix: V1 blocked at %.3f %.3f while routing" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
 # the global router reroutes the touched nets and frees their old tracks;
