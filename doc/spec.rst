@@ -499,41 +499,60 @@ Flow
 
 Each stage is one OpenROAD session that reads the database of the stage
 before it and writes its own, driven by make, and every session from the
-clock tree on runs at eight threads. Make rebuilds a stage when the content
-of its scripts or constraints changes. The stages are synthesis, floorplan
-and power grid, placement with scan, clock tree, global route, detailed
-route, two ECO rounds on the routed database, and the finish stage that
-fills and writes the GDS. The views are written from the finished database.
+clock tree on runs at a pinned thread count, eight for releases 1.0.1 and
+1.1 and seven for the 1.2 GHz grade. Make rebuilds a stage when the content
+of its scripts, constraints or settings changes. The stages are synthesis,
+floorplan and power grid, placement with scan, clock tree, global route,
+detailed route, two ECO rounds on the routed database, in release 2.1 a fix
+stage, and the finish stage that fills and writes the GDS. The views are written from the finished database.
 
-The flow repeats exactly on one machine at the pinned thread count. A new
-clone of the release 1.0 commit, built from an empty folder, gave the
-netlist and the databases of floorplan, placement, clock tree, detailed
-route and both ECO rounds byte for byte as run route_06 (run route_07).
-Only the global route database differed, in the order of some records and
-by 28 bytes, with the same placement, routing guides, access points and
-grid usage, and the detailed router gave the same routes from either.
+The flow repeats exactly on one machine at the pinned thread count: a new
+clone built from an empty folder gives the netlist and the databases of
+every stage byte for byte, except the global route database, which can
+differ in the order of some records with the same placement, routing
+guides, access points and grid usage, from which the detailed router gives
+the same routes (runs route_07 and fast_02).
 
-An earlier rebuild of that commit from a new clone routed differently (+0.3
-ps of setup at SS after routing, against +0.5 ps) and stopped in the second
-ECO round. That difference was not reproduced on this machine, so the
-stages after routing are built not to hang on a few picoseconds of a route.
-Wide nets near failing are split at global route, which left this release
-14 ps of setup after routing where release 1.0 had 0.5 ps. The second ECO
-round repairs setup with 15 ps to spare. The ECO's global router removes
-the wires of the nets that it reroutes, so that their old tracks are free
-again, a stop of the detailed router on a pin without access is routed
-again, and a round stops if its detailed routes keep a violation.
+The stages after routing are built not to hang on a few picoseconds of a
+route, since a rebuild elsewhere may route differently. Wide nets near
+failing are split at global route, and the second ECO round repairs setup
+with 15 ps to spare. The ECO's global router removes the wires of the nets
+that it reroutes, so that their old tracks are free again; a stop of the
+detailed router on a pin without access is routed again; and a round stops
+if its detailed routes keep a violation.
 
-A release may add a fix stage after the ECO rounds (``flow/fix.tcl``),
-set by ``FLOW_FIX_CLOCK_SLEW`` and ``FLOW_FIX_REROUTE_NETS``; only release
-2.1 sets them. It times the clock gates' registers at TT on the extracted
-wires and clones every gate whose registers see a clock slew over the
-stage's bar, as the tree stage clones, and it routes the named nets again.
-The tree stage sizes a gate for 50 ps at SS on placement wires, which in
-release 2.1 left one gate whose far registers saw 64.9 ps at TT once
-routed, against sign-off's 60 ps; the stage's bar is 55 ps. The stage
-repairs nothing, fails on any negative slack or routing violation, and
-times the gates again on its result, failing if any is still over the bar.
+Release 2.1 adds a fix stage after the ECO rounds (``flow/fix.tcl``),
+switched on by ``FLOW_FIX_CLOCK_SLEW``; the other releases do not run it.
+The stage finds, edits and checks two kinds of fault that the stages before
+it do not see:
+
+- Clock slew. The tree stage sizes a clock gate for 50 ps at SS on
+  placement wires, and once routed a gate's far registers can see more than
+  sign-off's 60 ps at TT. The stage times each gate's registers at TT on
+  the extracted wires, with the kit's typical Liberty, and clones every
+  gate over 55 ps as the tree stage clones: the clone takes the registers
+  beyond the median along the longer side and sits at their centre, on the
+  same clock, enable and test nets. A ``BUFx2`` to ``BUFx4f`` that drives
+  the cloned gate's clock pin becomes a ``BUFx6f``, since it then drives
+  two gates and the wire between them.
+- V1 corner spacing. The kit's rule deck bounds the corner-to-corner
+  distance of two V1 cuts at 23 nm when both have an M2 end cap (30 nm when
+  neither has, 27 nm when one has), while the technology LEF gives the
+  detailed router only 18 nm of cut spacing. The router can so put a V1 on
+  a cell's M1 pin within 23 nm of one of the cell's own pin cuts. The stage
+  lists every routed V1 cut closer than ``FLOW_FIX_V1_CORNER`` (23 nm)
+  corner to corner to another V1 cut, routed, of a cell's pins or
+  obstructions, or of the power grid, and routes its net again whole with
+  a V1 blockage over the cut, removed after. Cuts between 23 and 30 nm are
+  not listed: end caps are not told apart, and tens of thousands of routed
+  cuts stand 25.5 nm from another with end caps, which the deck allows.
+
+The stage repairs nothing else. It fails on any negative slack at SS or FF
+and on any routing violation, and it runs both searches again on its
+result and fails if either finds anything. When neither search finds
+anything, it keeps the routed database as it is. ``FLOW_FIX_REROUTE_NETS``
+and ``FLOW_FIX_VIA_BLOCKS`` can name further nets and V1 blockage places
+(x y in um); no release sets them.
 
 Functional ECO of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -36,3 +36,6 @@ spares_01,sign-off (release 2.1; netlist name fault),2,57175,59165,7064,243.648 
 spares_02,place (release 2.1 mended LVT only),2,59195,,7068,243.648 x 152.280,54.5,-47.8,-1349.8,19.9,,,,spares_02.rst
 spares_02,sign-off before the fix stage (clock slew and one V1 marker),2,59195,61250,7068,243.648 x 152.280,,15.8,0,5.6,0,1,,spares_02.rst
 spares_02,sign-off (release 2.1 mended),2,59195,61251,7068,243.648 x 152.280,,18.0,0,5.8,0,0,,spares_02.rst
+spares_03,sign-off (release 1.0.1; one make signoff),2,57313,58470,7061,243.648 x 152.280,,7.6,0,5.3,0,0,,spares_03.rst
+spares_03,sign-off (release 1.1; one make signoff),2,57175,58554,7064,243.648 x 152.280,,4.9,0,5.3,0,0,,spares_03.rst
+spares_03,sign-off (release 2.1 with the fix stage's search; one make signoff),2,59195,61251,7068,243.648 x 152.280,,18.0,0,5.8,0,0,,spares_03.rst

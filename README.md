@@ -10,51 +10,31 @@ and the Y slot p2 = j x dP2 + p1 in binary32. It is hardened flat on ASAP7 at
 outline with the sequencer in its northeast notch, and in a 1.2 GHz grade
 (833 ps) that drops into the same place.
 
-**Release 2.1, the 1.2 GHz grade with spare cells and two mends: signed off.**
-It is release 2.0 built again from sources with two mends, with 50
-clusters of spare cells over the standard-cell area, so that a fix found
-after tape-out can be made in metal only (document "Interpolation unit
-specification", sections Spare cells and Clocks and resets). It is the
-only release that carries the mends:
+## State at this commit
 
-- A cache write with an empty mask has no effect, as the interface states:
-  it leaves the skid buffer without entering the write buffer or the write
-  sequence.
-- After a compute reset the compute domain loads its first status word 16
-  `clk` cycles after the reset, so the fabric never captures a word that
-  changes under it.
+**Release 2.1, the 1.2 GHz grade with spare cells and two mends: signed
+off** by one `make signoff` from a new clone and an empty build folder
+(run spares_03, commit 9d72b5c). It is the release for tape-out.
 
-Each cluster holds two `INVx1`, one `INVx2`, one `BUFx2`, two `NAND2x1`, two
-`NOR2x1`, one `AOI21x1`, one `OAI21x1`, one `XNOR2x1` and one scan flop
-`SDFHx1`, with every input on one `TIELOx1` and every output open: 600 spare
-cells and 50 tie cells, 1.1% of the placed cells, in 69.3 um2 (0.35% of the
-rows). The clusters stand on a 24.0 x 21.45 um grid whose columns run down
-the memory channels, with a bar of 28.7 um (Manhattan) from any register or
-clock gate to the nearest full cluster; run spares_02 measured 22.41 um at
-most and 10.49 um on average. The mends are `mend/rtl.patch` on release
-1.1's patched sources (`build/mend/src`, `make mend-tests` for their tests),
-the spare stage is off unless `FLOW_SPARE_PITCH` is set, and `make
-fast-spares` builds the release in `build/fast_spares`. Its sign-off
-configuration is `interp_fast_spares`.
+| Configuration | Release | State | Sign-off run, commit |
+|---|---|---|---|
+| `interp_fast_spares` | 2.1, 1.2 GHz grade with spare cells and the two mends | SIGNOFF PASS, release check passed | spares_03, 9d72b5c |
+| `interp_eco1` | 1.1, ECO on 1.0.1 | SIGNOFF PASS, release check passed; carries both defects | spares_03, 9d72b5c |
+| `interp` | 1.0.1 | SIGNOFF PASS, release check passed; carries both defects | spares_03, 9d72b5c |
+| `interp_fast` | 2.0, 1.2 GHz grade | SIGNOFF PASS, release check passed; carries both defects; not built by `make signoff` (`make fast` builds it) | fast_02, 709eec7 |
 
-Run spares_02 built it from synthesis on commit f528e6b, with a fix stage
-added after its first sign-off (commit 47a4df8), and `signoff run
-signoff/interp_fast_spares.toml --record` on that build gave SIGNOFF PASS
-(29 checks passed): setup +18.0 ps at SS, hold +17.1 ps at SS and +5.8 ps
-at FF, clock skew 29.8 ps, port skew 13.0 ps and clock slew 54.0 ps at TT,
-DRC and LVS clean, static IR drop 1.12% on `VDD` and 1.42% on `VSS`
-(estimates). `signoff run --release` on the same build then gave SIGNOFF
-PASS (30 checks passed). Every own check passed on its database, and the
-mends' tests pass on its sources and fail on release 1.1's. The first
-sign-off of that build failed on two items, which the fix stage
-(`flow/fix.tcl`) mends on the routed database: one clock gate's far
-registers saw 64.9 ps of clock slew at TT against sign-off's 60 ps, so the
-gate is cloned, and one V1 via stood 23 nm corner to corner from another,
-so its net is routed again with that via blocked. `make signoff` was not
-run in one pass this session: release 2.1 was built by `make
-fast-spares`, and releases 1.0.1 and 1.1 beside it by `make
-release-builds`, whose sign-off runs passed again (29 and 30 checks, the
-record check included).
+One `make signoff SIGNOFF_FLAGS=--record JOBS=8` in a new clone of commit
+9d72b5c with an empty build folder (run spares_03) built release 1.0.1 and
+its ECO to release 1.1 and, beside them, release 2.1, each from synthesis
+with no step by hand. It gave SIGNOFF PASS for `interp` (28 checks passed),
+`interp_eco1` (29) and `interp_fast_spares` (29), with every own check and
+the mends' tests passing, and ended with exit 0 after 10,650 s. `signoff
+run --release` on that build then gave SIGNOFF PASS for each (29, 30 and 30
+checks passed). The run built run fast_02's final layouts of releases 1.0.1
+and 1.1 and run spares_02's of release 2.1 byte for byte, so the figures
+below, which name those runs, are this run's too. The commit that carries
+this README adds to 9d72b5c documents and run records only, which `make
+signoff` does not read.
 
 **Defects of releases 1.0.1, 1.1 and 2.0.** These releases keep their
 databases and sign-off records, and carry both defects that release 2.1
@@ -74,102 +54,58 @@ mends:
   loop can carry several requests until a fabric reset or a compute reset
   of seven cycles or more.
 
-The first build of release 2.1 (run spares_01, not a release) carried
-both as well.
-
-**Release 2.0, the 1.2 GHz grade of release 1.1: signed off.** It has
-release 1.1's function and cycle behaviour at every port with `clk` at
-833 ps, built afresh from synthesis in release 1.0.1's outline, pins and
-macro places, so that its LEF differs from release 1.1's only in its
-obstructions (document "Interpolation unit specification", section 1.2 GHz
-grade). Its flow is release 1.0.1's stages with the grade's settings (`make
-fast`, build folder `build/fast`): the grade's constraints, SLVT beside LVT
-for setup repair only, the fixed outline, M6 to M8 power straps at twice
-the density, and a hold margin on the scan inputs. No RTL change was
-needed.
-
-One `make signoff SIGNOFF_FLAGS=--record JOBS=8` in a new clone of commit
-709eec7 with an empty build folder (run fast_02) built release 1.0.1, its
-ECO to release 1.1 and, beside them, the grade, each from synthesis with
-no step by hand, and gave SIGNOFF PASS for `interp` (27 checks passed),
-`interp_eco1` (28) and `interp_fast` (27), with every own check passing on
-the three databases, in one pass (exit 0 after 23,699 s). `signoff run --release` on
-that build then gave SIGNOFF PASS for each configuration (28, 29 and
-28 checks passed). Releases 1.0.1 and 1.1 rebuilt with their
-recorded sign-off figures unchanged. The lock check is not applicable in a
-clone outside the project's folder; in the project's folder it passes for
-the three configurations. The commit that carries this README adds to
-709eec7 documents, run records, the layout picture and a path report
-script with its make target, which `make signoff` does not run.
-
-| Configuration | Release | State at this commit | Run, commit |
-|---|---|---|---|
-| `interp_fast_spares` | 2.1, 1.2 GHz grade with spare cells and the two mends | SIGNOFF PASS, release check passed | spares_02, 47a4df8 |
-| `interp_fast` | 2.0, 1.2 GHz grade | SIGNOFF PASS, release check passed; carries both defects; no longer built by `make signoff` | fast_02, 709eec7 |
-| `interp_eco1` | 1.1, ECO on 1.0.1 | SIGNOFF PASS, release check passed; carries both defects | fast_02, 709eec7 (first eco1_02, 85199c2); passed again in spares_02 |
-| `interp` | 1.0.1 | SIGNOFF PASS, release check passed; carries both defects | fast_02, 709eec7 (first route_07, 4f7d6e5); passed again in spares_02 |
-
-**Release 1.1 (interface version 2), an ECO on release 1.0.1, signed
-off.** A word write to CONFLICTS now clears the replay count, STATUS bit 0
-stays high until the cleared count is visible, and ID bits [15:8] read
-0x02; nothing else at the ports changes (document "Interface of the
-interpolation unit", section AHB registers). The change is a functional
-ECO on release 1.0.1's routed database: release 1.0.1's sources and stage
-scripts stay as they are, the RTL, bench, model and vector changes are
-patches in `eco/`, and the ECO inserts 84 cells at the changed pins with no
-start cell moved, resized or removed.
-
-One `make signoff SIGNOFF_FLAGS=--record` in a new clone of commit 85199c2
-with an empty build folder (run eco1_02) rebuilt release 1.0.1 byte for
-byte as run route_07, ran the ECO on it, and gave SIGNOFF PASS for both
-`interp` and `interp_eco1`, with every own check passing on both databases,
-in one pass (exit 0 after 9,682 s). `signoff run --release` on that build
-then gave SIGNOFF PASS for each configuration (28 and 29 checks passed).
-The commit that carries this README adds to 85199c2 documents, run records,
-the picture of the ECO's cells with its make rule, and a fix to the model
-and model tests of the patched copy, which CI now runs and `make signoff`
-does not read.
-
-**Release 1.0.1, signed off.** Its figures come from commit 4f7d6e5 (run
-route_07). In a new clone with an empty build folder, one `make signoff
-SIGNOFF_FLAGS=--record` ran every stage from synthesis, with no step by
-hand, and gave SIGNOFF PASS with every own check passing, and `signoff run
-signoff/interp.toml --release` on that build then gave SIGNOFF PASS.
-Release 1.1 changes none of its sources or stage scripts, so make still
-rebuilds it.
-
-Release 1.0 (commit 928da3e) did not rebuild from an empty build folder.
-Its run, route_06, kept the earlier stages of run route_05 and ran the
-sign-off twice, and a later rebuild from a new clone stopped in the second
-ECO round with GRT-0116. The ECO removed the wires of the nets it rerouted
-ahead of the global router, which then still counted their tracks as used,
-so a net could meet its own old route as a blockage. On this machine the
-same rebuild repeated route_06 byte for byte and did not stop; the route
-that led to the stop was not reproduced. Release 1.0's clock and stall
-reports also timed without parasitics, so the insertion delays in its
-integration notes were about 108 ps low at SS and its stall slack about
-200 ps high.
-
-![Placed cells by unit, run route_07](runs/units_route_07.png)
-
-Placed cells of run route_07 by unit (`make picture`), with routing, power
-and fill hidden. The six parameter-cache memories line the north edge, the
-pixel buffer sits at the bend, and the legend fills the northeast notch kept
-for the sequencer. Clock-tree cells are only outlined.
+Release 1.0 (commit 928da3e) is withdrawn: it did not rebuild from an empty
+build folder, and its clock and stall reports timed without parasitics
+(run route_07). Release 1.0.1 replaces it with the same function.
 
 ## Release 2.1: spare cells and the two mends
 
 ![Placed cells by unit, release 2.1, run spares_02](runs/units_spares_02.png)
 
-Placed cells of release 2.1 by unit (`make fast-spares`), drawn as for the
-other releases; the spare and tie cells belong to no unit and are not
-drawn.
+Placed cells of release 2.1 by unit (`make fast-spares`; run spares_03
+drew the same picture byte for byte), drawn as for the other releases; the
+spare and tie cells belong to no unit and are not drawn.
 
-Figures are from run spares_02 (sign-off on commit 47a4df8's flow).
+Release 2.1 is release 2.0's grade built from synthesis of mended sources
+(`mend/rtl.patch` on release 1.1's patched copy, in `build/mend/src`; `make
+mend-tests` for their tests):
+
+- A cache write with an empty mask has no effect, as the interface states:
+  it leaves the skid buffer without entering the write buffer or the write
+  sequence.
+- After a compute reset the compute domain loads its first status word 16
+  `clk` cycles after the reset, so the fabric never captures a word that
+  changes under it.
+
+It carries 50 clusters of spare cells over the standard-cell area, so that
+a fix found after tape-out can be made in metal only (document
+"Interpolation unit specification", sections Spare cells and Clocks and
+resets). Each cluster holds two `INVx1`, one `INVx2`, one `BUFx2`, two
+`NAND2x1`, two `NOR2x1`, one `AOI21x1`, one `OAI21x1`, one `XNOR2x1` and
+one scan flop `SDFHx1`, with every input on one `TIELOx1` and every output
+open: 600 spare cells and 50 tie cells in 69.3 um2 (0.35% of the rows). The
+clusters stand on a 24.0 x 21.45 um grid whose columns run down the memory
+channels, with a bar of 28.7 um (Manhattan) from any register or clock
+gate to the nearest full cluster.
+
+After the ECO rounds a fix stage on the routed database (`flow/fix.tcl`;
+specification, flow section) clones every clock gate whose registers see
+more than 55 ps of clock slew at TT, and routes again every net with a V1
+cut closer than 23 nm corner to corner to another V1, which the kit's rule
+deck forbids and the router's rules allow. In run spares_03 it cloned one
+gate (64.9 ps before) and rerouted one net, whose V1 stood 18.4 nm from
+the clock pin cut of an `ICGx8DC`. It finds both by rule. Run spares_02
+signed off the same database with that net and via place given to the
+stage as settings (`FLOW_FIX_REROUTE_NETS`, `FLOW_FIX_VIA_BLOCKS`), which
+`make fast-spares` sets at commit 47a4df8 and no release sets now; the
+stage still takes them.
+
+Figures are from run spares_03 (`make signoff` on commit 9d72b5c).
 Timing is sign-off's, on parasitics extracted from the routed layout, with
 5% OCV. Memory-related figures rest on the typical-only SRAM views and are
-estimates. `runs/spares_02.rst` compares each stage and class of worst
-path with release 2.0's run fast_02.
+estimates. `runs/spares_02.rst` compares each stage and class of worst path
+with release 2.0's run fast_02; `runs/spares_03.rst` holds the one-pass
+run.
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
@@ -199,7 +135,20 @@ path with release 2.0's run fast_02.
 Placed cells of the grade by unit (`make fast`), drawn as for release
 1.0.1 below: the same memory row, bend and notch.
 
-Figures are from run fast_02 (`make signoff` on commit 709eec7). Timing is
+Release 2.0 has release 1.1's function and cycle behaviour at every port
+with `clk` at 833 ps, built afresh from synthesis in release 1.0.1's
+outline, pins and macro places, so that its LEF differs from release 1.1's
+only in its obstructions (document "Interpolation unit specification",
+section 1.2 GHz grade). Its flow is release 1.0.1's stages with the grade's
+settings (`make fast`, build folder `build/fast`): the grade's constraints,
+SLVT beside LVT for setup repair only, the fixed outline, M6 to M8 power
+straps at twice the density, and a hold margin on the scan inputs. No RTL
+change was needed. Release 2.1 replaces it for tape-out, so `make signoff`
+no longer builds it.
+
+Figures are from run fast_02 (`make signoff` on commit 709eec7, which
+built it in one pass with releases 1.0.1 and 1.1; the release check passed
+on that build). Timing is
 sign-off's, on parasitics extracted from the routed layout, with 5% OCV.
 Memory-related figures rest on the typical-only SRAM views and are
 estimates. The worst paths of each class, before and after, are in
@@ -226,11 +175,19 @@ estimates. The worst paths of each class, before and after, are in
 | signal layers | M1 to M7, M8 and M9 for power | met | sign-off |
 | DRC, LVS | clean | 0 markers judged, LVS passed | sign-off |
 
-## Targets and results, the 1.125 GHz grade
+## Releases 1.0.1 and 1.1: the 1.125 GHz grade
 
-Figures are from `make signoff SIGNOFF_FLAGS=--record` on commit 4f7d6e5
-(run route_07) unless a row says otherwise. Timing is sign-off's, on
-parasitics extracted from the routed layout, with 5% OCV. Figures that
+![Placed cells by unit, run route_07](runs/units_route_07.png)
+
+Placed cells of run route_07 by unit (`make picture`), with routing, power
+and fill hidden. The six parameter-cache memories line the north edge, the
+pixel buffer sits at the bend, and the legend fills the northeast notch kept
+for the sequencer. Clock-tree cells are only outlined.
+
+Figures are from run route_07 (`make signoff` on commit 4f7d6e5) unless a
+row says otherwise; runs fast_02 and spares_03 built release 1.0.1 again
+with the same sign-off figures, and the same final DEF in both. Timing is
+sign-off's, on parasitics extracted from the routed layout, with 5% OCV. Figures that
 involve the memories (their paths, clocks, power and IR drop) rest on the
 typical-only SRAM views with a 10% derate and are estimates.
 
@@ -276,9 +233,9 @@ The 84 cells of release 1.1 (highlighted) among release 1.0.1's cells in
 the southeast corner, where the AHB slave, the settings handshake and the
 conflict counter lie (`make eco1`).
 
-Figures are from run eco1_02 (commit 85199c2); run eco1_01 on release
-1.0.1's build gave the same database. Memory-related figures are estimates,
-as above.
+Figures are from run eco1_02 (commit 85199c2); runs fast_02 and spares_03
+gave the same sign-off figures. Memory-related figures are estimates, as
+above.
 
 | Figure | Bound in `signoff/interp_eco1.toml` | Result |
 |---|---|---|
@@ -298,11 +255,13 @@ as above.
 
 ## Hand-off
 
-`make views` builds release 1.0.1's views from its routed database into
-`build/views/`, and `make eco1` builds release 1.1's into
-`build/eco1/views/`. `make views-check` reads each back in OpenROAD, and
-`make eco1-checks` does so for release 1.1. `doc/integration.rst` says what
-each holds.
+`make fast-spares` builds release 2.1's views from its finished database
+into `build/fast_spares/views/`, and `make fast-spares-checks` reads them
+back in OpenROAD. Under the same file names, `make views` builds release
+1.0.1's into `build/views/`, `make eco1` release 1.1's into
+`build/eco1/views/` and `make fast` release 2.0's into `build/fast/views/`,
+each with its read-back (`make views-check`, `make eco1-checks`, `make
+fast-checks`). `doc/integration.rst` says what each holds.
 
 | View | File | Make target |
 |---|---|---|
@@ -317,6 +276,31 @@ each holds.
 
 ## Closed and open
 
+Closed, release 2.1:
+- The two mends (`mend/rtl.patch`) in release 2.1's sources, each with a
+  test that fails on release 1.1's sources and passes on the mended ones
+  (`make mend-tests`, in CI and in `make signoff`); the specification's
+  handshake paragraph and the status crossing's reason describe the mended
+  design.
+- The interface and integration documents say what a reader had to guess
+  before: transfers sampled in a fabric reset, the order of clauses across
+  waves, reads of any size, the STATUS bits, an empty clause's grant cost,
+  the age of the CONFLICTS copy (at most 16 `hclk` cycles; 11.0 measured),
+  the ready rise after a compute reset (within 40 `hclk` cycles; 22.2
+  measured), setting changes during a stall, CONFIG after a fabric reset
+  during a restore, and when `hclk` must run.
+- The spare plan in the specification, reviewed before the first run
+  (design review rows S1 to S8), the spare stage, off by default, and the
+  own spare check with eight damaged copies, each of which fails.
+- The fix stage finds what it mends by rule: clock gates over 55 ps of
+  clock slew at TT and V1 cuts closer than 23 nm corner to corner to
+  another V1. Its check step fails on release 2.1's unfixed database (one
+  gate, one cut) and passes on the fixed one.
+- Release 2.1 signed off together with releases 1.0.1 and 1.1 in one
+  `make signoff` from a new clone and an empty build folder, with every
+  own check passing on the three databases and the release check passing
+  for each (run spares_03).
+
 Closed, release 2.0:
 - The 1.2 GHz grade built afresh from synthesis of release 1.1's patched
   sources at 833 ps, in release 1.0.1's outline, pins and macro places,
@@ -327,13 +311,12 @@ Closed, release 2.0:
 - The grid below M9 at twice the density, which took the static drop on
   `VDD` from 2.85% on release 1.1's grid to 1.11% (estimates).
 - The flow's settings as variables whose defaults rebuild release 1.0.1
-  (run fast_02 printed route_07's figures line for line), and `make
-  signoff` building the three configurations in one pass.
+  (run fast_02 printed route_07's figures line for line).
 - Design review rows G1 to G7 on the grade's section of the specification.
 - Sign-off of the grade with releases 1.0.1 and 1.1 in one `make signoff`
   from a new clone and an empty build folder, every own check passing on
   the three databases, and the release check passing for each (run
-  fast_02).
+  fast_02, commit 709eec7).
 
 Closed, releases 1.0.1 and 1.1:
 - Specification, interface, arithmetic, review and integration documents
@@ -351,9 +334,8 @@ Closed, releases 1.0.1 and 1.1:
   longer offsets clocks (runs cts_03, route_06, route_07).
 - Sign-off of the routed block in one pass from an empty build folder:
   SIGNOFF PASS in run route_07, and the release check passed.
-- The flow repeats exactly on this machine at its pinned eight threads
-  (specification, flow section), and the ECO's reroute leaves the old
-  wires to the global router and stops on any routing violation.
+- The ECO's reroute leaves the old wires to the global router and stops on
+  any routing violation.
 - Memory clock leads inside the window of 20 to 40 ps at FF (run
   route_07).
 - Liberty views with `VDD` and `VSS` as `pg_pin` groups and a voltage map
@@ -364,7 +346,6 @@ Closed, releases 1.0.1 and 1.1:
   per clock on extracted parasitics, stall slack, the LEF against the L,
   the pins and the GDS, the Liberty views' supplies, the floorplan and
   chain check, and the read-back of every view.
-
 - Release 1.1 as an ECO on release 1.0.1's database (runs eco1_01 and
   eco1_02), signed off in one pass together with release 1.0.1: the
   patch covers every output and register whose function changed, the
@@ -380,48 +361,22 @@ Closed, releases 1.0.1 and 1.1:
   and at the STATUS read after the CONFLICTS writes that it expected to be
   ignored (`runs/eco1_01.rst`).
 
-Closed, release 2.1:
-- The two mends (`mend/rtl.patch`) in release 2.1's sources, each with a
-  test that fails on release 1.1's sources and passes on the mended ones
-  (`make mend-tests`, in CI and in `make signoff`); the specification's
-  handshake paragraph and the status crossing's reason now describe the
-  mended design.
-- The interface and integration documents settled where a reader had to
-  guess: transfers sampled in a fabric reset, the order of clauses across
-  waves, reads of any size, the STATUS bits, an empty clause's grant cost,
-  the age of the CONFLICTS copy (at most 16 `hclk` cycles; 11.0 measured),
-  the ready rise after a compute reset (within 40 `hclk` cycles; 22.2
-  measured), setting changes during a stall, CONFIG after a fabric reset
-  during a restore, and when `hclk` must run.
-- The spare plan in the specification, reviewed before the first run
-  (design review rows S1 to S8), the spare stage, off by default, and the
-  own spare check with eight damaged copies, each of which fails.
-- Release 2.1 from the mended sources with 50 clusters, signed off with
-  every own check passing (run spares_02). A fix stage on the routed
-  database (`flow/fix.tcl`, off unless its settings are given) cloned one
-  clock gate over the clock slew bar and rerouted one net whose V1 via
-  broke the corner spacing; its own re-timing fails on the unfixed
-  database, as it should.
-
 Open, release 2.1:
-- `make signoff` was not run in one pass from a new clone for this
-  release. Release 2.1 was built by `make fast-spares` with releases 1.0.1
-  and 1.1 beside it, and the fix stage was added after the first sign-off
-  and run on that build. The rebuild of release 2.0 was not finished
-  either; its synthesis matched run fast_02's netlist byte for byte.
 - Placed timing was -47.8 ps, over the 42 ps that the grade allows at
   placement; the tree stage closed it with 83 SLVT cells. Synthesis of the
-  mended sources gave 2,020 more cells than release 2.0's, 1,537 of them
+  mended sources gives 2,020 more cells than release 2.0's, 1,537 of them
   in lane 1 and 409 in the perspective unit, whose sources did not change;
   the cause in the mapper was not traced.
-- The fix stage's via blockage names a place and a net from the first
-  sign-off of this build. A later build of release 2.1 whose routes differ
-  may need other entries, and the stage fails if its net is missing.
 - The tree stage sizes a clock gate for 50 ps at SS on placement wires and
-  clones it only when the largest size misses that; one gate reached
-  64.9 ps at TT after routing. The stage's rule is kept for the other
-  releases, whose databases it built, and release 2.1 relies on the fix
-  stage instead.
+  clones it only when the largest size misses that, which let one gate
+  reach 64.9 ps at TT once routed. The rule is kept because it built the
+  other releases' databases, and release 2.1 relies on the fix stage to
+  clone such gates after routing.
+- The fix stage's V1 search uses the deck's 23 nm for every pair, since it
+  does not tell M2 end caps apart: a routed cut between 23 and 30 nm of
+  another cut without an end cap would be left to sign-off's DRC. The
+  deck's 27 nm for cuts on neighbouring M2 tracks that are not aligned is
+  not searched either.
 - `empty_write` checks only attribute 0's coefficients, so an empty write
   that wrongly landed at its own attribute would go unseen, and
   `status_reset` reads the synchronizers by name.
@@ -429,38 +384,39 @@ Open, release 2.1:
   costs 42 to 73 ps against +40.0 ps and is out of reach of a metal-only
   fix; the plan puts new stall terms on the register side of the gate's
   enable instead (design review row S1). No trial fix has been run.
-- The spare stage and the fix stage are not in CI. `.ci/run` passed in a
-  new clone beside the project with an empty HOME in 467 s on commit
-  47a4df8, with the mends' tests in its checks lane.
+- The build of release 1.0.1 made beside run spares_02 differed from runs
+  fast_02 and spares_03 from global route on and ended in another final
+  DEF, though its sign-off passed with the recorded figures; the cause was
+  not traced (`runs/spares_03.rst`). The stages after routing, the fix
+  stage included, are built to find their faults again on other routes.
+- The spare stage and the fix stage are not in CI, which runs the flow
+  through placement only.
 
 Open, release 2.0:
 - Both defects above (the empty-mask cache write and the status loop after
   a short compute reset), which only release 2.1 mends.
+- Release 2.0 has not been built again since run fast_02; a later
+  synthesis of its sources gave run fast_02's netlist byte for byte.
 - The ECO stage keeps an extra hold margin (15 ps) on the `scan_in` ports
   only, because sign-off picks the port budgets' reference register by its
   own rule; the other inputs rely on the flow's own timing agreeing with
-  sign-off's, which it did in runs fast_01 and fast_02 but is not proved.
+  sign-off's, which it did in runs fast_01, fast_02, spares_02 and
+  spares_03 but is not proved.
 - Placed timing was -26.3 ps on the strengthened grid against -14.0 ps in
   the trial on release 1.1's grid; the cause was not examined. The stall
   kept +42.3 ps to the memory gates where +16 ps was expected; that
   difference was not traced either (run fast_02).
 - Power and IR drop rest on the memories' estimated power and typical-only
-  views. An analysis of grid variants before the run gave no usable
-  baseline, so the grid was chosen from release 1.1's measured drop.
+  views. An analysis of grid variants gave no usable baseline, so the grid
+  was chosen from release 1.1's measured drop.
 - The grade's views have not been timed in a chip, as for the other
   releases.
-- The one pass took 23,699 s, over the five hours aimed at. The builds
-  ran side by side and ended after about four hours, but the three
-  `signoff run` of `make signoff` run one after another, and runs made by
-  hand on the same machine at the same time (an early sign-off of the
-  grade, the release checks, the path reports) slowed them.
 
 Open, releases 1.0.1 and 1.1:
 - Both defects above, which only release 2.1 mends.
 - The ECO's repair times the functional constraints with `scan_en` free,
   which covers every scan link at SS and FF; the shift mode is checked by
-  `eco/shift.tcl` and by sign-off but has no repair of its own. It passed
-  with hold +8.7 ps at FF in the flow's session.
+  `eco/shift.tcl` and by sign-off but has no repair of its own.
 - The cycle in which the compute domain applies a clear is not visible at
   the ports. The bench checks exact counts where no replay can occur and
   bounds in traffic, so a count of 1 for 0 after a replay in the clear's
@@ -475,12 +431,9 @@ Open, releases 1.0.1 and 1.1:
   3,000, for the reasons in the specification's units section.
 - The stand-alone constraints name internal register pins, so they serve
   the netlist view and not the Liberty model (run views_01).
-- Hold at FF has 5.3 ps at sign-off. A 10 ps ECO margin stopped the
+- Hold at FF has a few ps at sign-off. A 10 ps ECO margin stopped the
   detailed router on pins without access (runs route_04, route_07), so the
   margin stays at 5 ps.
-- The rebuild of release 1.0 that stopped in its second ECO round routed
-  differently from this machine's runs; that difference was not
-  reproduced, and its failing round was not examined (run route_07).
 - No chip-level run exists: the abstract has not been placed beside a
   sequencer, and the block's IR drop has not been combined with a chip
   grid's.
