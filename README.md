@@ -446,6 +446,9 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and the sign-off command `signoff`,
 which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 `rumur` (Debian package) is needed for `make model` only.
 
+The test command is `make ci`; `.ci/run` installs what it uses and calls
+it. It passed in a new clone with an empty HOME in 603 s on commit a71a623.
+
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, sign-off's lock, design, bench, mutant and coverage checks, the ECO's patches applied and `interp_eco1`'s lock, design and bench checks, the lock checks of `interp_fast` and `interp_fast_spares`, the own simulations at `LANES` 1 and 3, the mends' tests, the flow through placement, sign-off's early check and the floorplan check |
